@@ -72,6 +72,11 @@ set clock_balance_buffer     sg13g2_buf_2
 set clock_balance_step       0.16
 set clock_balance_passes     3
 
+# Leaves whose sinks arrive more than clock_leaf_window ns ahead of the
+# latest sink are delayed, clock_leaf_step ns for each delay cell
+set clock_leaf_window        0.45
+set clock_leaf_step          0.12
+
 # Timing repair after the tree, in ns
 set setup_margin 0.0
 set hold_margin  0.03

@@ -88,3 +88,49 @@ reason = "scan flops and chains are built after synthesis"
 [[timing.macro_pin]]
 name   = ["pad_spi_miso/pad", "pad_irq/pad", "pad_done/pad", "pad_scan_out_0/pad", "pad_scan_out_1/pad", "pad_scan_out_2/pad", "pad_scan_out_3/pad"]
 reason = "the 10 pF board load of the specification exceeds the pad's Liberty capacitance limit, and its delay tables cover it"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n", "core.capture.pair_acknowledge", "core.clocks.clear", "core.receiver.broken_toggle", "core.receiver.overrun_toggle", "core.receiver.pair_request", "core.registers.read_acknowledge", "core.spi.read_request", "core.spi.write_request"]
+reason = "chip select level, soft reset level and the request and acknowledge toggles of the sample and SPI handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core.receiver.pair_word"]
+to     = ["core.capture.pair_data"]
+reason = "a sample pair is held from its request toggle until the synchronized acknowledge returns, and capture loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core.spi.write_data", "core.spi.write_address", "core.spi.read_address"]
+to     = ["core.registers.write_data_held", "core.registers.write_address_held", "core.registers.read_address_held"]
+reason = "SPI words are held from their request toggle until the register file has taken them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core.registers.read_word"]
+to     = ["core.spi.shift", "core.spi.spi_miso"]
+reason = "the read word is held from its acknowledge toggle and is loaded into the shift register only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["core.clocks.frame_armed"]
+reason = "asynchronous reset of the SPI frame logic with spi_cs_n; the flag rises only while the synchronized spi_cs_n is high, when that reset is already held by the chip select, so its edge never releases the frame logic"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+reason = "rst_n asserts every reset asynchronously; the core and sample resets are released through synchronizers, and the SPI flags and held words take it directly because spi_sck is idle between frames, so their release meets no clock edge"

@@ -91,7 +91,7 @@ for {set i 0} {$i <= $trunk_segments} {incr i} {
                         [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
 
-    set net [odb::dbNet_create $block clock_trunk_$i]
+    set net [odb::dbNet_create $block clock_trunk_net_$i]
     $net setSigType CLOCK
     $driver disconnect
     $driver connect $net
@@ -232,6 +232,27 @@ set balanced_nets [list [$tap_net getName] {*}$gated_nets]
 
 set balance_master [[ord::get_db] findMaster $clock_balance_buffer]
 set balance_count  0
+
+# Delay cells go in front of a load pin, beside its instance
+proc insert_delay_cells {block master iterm count} {
+    global balance_count
+    set location [[$iterm getInst] getLocation]
+    for {set i 0} {$i < $count} {incr i} {
+        set name clock_balance_$balance_count
+        set delay [odb::dbInst_create $block $master $name]
+        $delay setLocation {*}$location
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set upstream [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$delay findITerm A] connect $upstream
+        [$delay findITerm X] connect $net
+        incr balance_count
+    }
+}
+
 set_propagated_clock [all_clocks]
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     estimate_parasitics -placement
@@ -253,22 +274,8 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
         lassign $entry root low high count
         puts [format "Subtree %-60s sinks %5d arrival %.3f to %.3f ns" [[$root getInst] getName] $count $low $high]
         set steps [expr {max(0, round(($latest - $width - $low) / $clock_balance_step))}]
-        set location [[$root getInst] getLocation]
-        for {set i 0} {$i < $steps} {incr i} {
-            set name clock_balance_$balance_count
-            set delay [odb::dbInst_create $block $balance_master $name]
-            $delay setLocation {*}$location
-            $delay setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
-            $net setSigType CLOCK
-            set upstream [$root getNet]
-            $root disconnect
-            $root connect $net
-            [$delay findITerm A] connect $upstream
-            [$delay findITerm X] connect $net
-            incr balance_count
-            incr inserted
-        }
+        insert_delay_cells $block $balance_master $root $steps
+        incr inserted $steps
     }
     puts "Balancing pass $pass: $inserted buffers"
     if {$inserted == 0} {
@@ -276,6 +283,48 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     }
     global_connect
 }
+
+# -----------------------------------------------------------------------------
+# Leaf trimming
+# -----------------------------------------------------------------------------
+
+# The widest subtree still spreads by about 0.6 ns inside itself, since the
+# builder balances each net only coarsely. Leaf buffers whose sinks all
+# arrive more than clock_leaf_window ahead of the latest sink get delay
+# cells in front of them, as long as their own latest sink stays inside
+# the window.
+estimate_parasitics -placement
+report_worst_slack -max
+set leaves [dict create]
+foreach root [subtree_roots $block $balanced_nets] {
+    foreach sink [tree_sinks $root] {
+        set arrival [latest_arrival $sink slow]
+        set slash   [string last / $sink]
+        set iterm   [[$block findInst [string range $sink 0 [expr {$slash - 1}]]] findITerm [string range $sink [expr {$slash + 1}] end]]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                dict lappend leaves [[$driver getInst] getName] $arrival
+            }
+        }
+    }
+}
+set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+set trimmed 0
+set inserted 0
+dict for {leaf arrivals} $leaves {
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set steps [expr {int(ceil(($latest - $clock_leaf_window - $low) / $clock_leaf_step))}]
+    set room  [expr {int(floor(($latest - $high) / $clock_leaf_step))}]
+    set steps [expr {max(0, min($steps, $room))}]
+    if {$steps > 0} {
+        insert_delay_cells $block $balance_master [[$block findInst $leaf] findITerm A] $steps
+        incr trimmed
+        incr inserted $steps
+    }
+}
+puts "Leaf trimming: $inserted delay cells ahead of $trimmed of [dict size $leaves] leaf buffers"
+global_connect
 
 detailed_placement
 estimate_parasitics -placement

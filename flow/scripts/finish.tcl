@@ -19,6 +19,20 @@ global_connect
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Net names
+# -----------------------------------------------------------------------------
+
+# Verilog keeps nets and instances in one name space, so a net that carries
+# the name of an instance is renamed before the netlist is written
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        puts "Net [$net getName] renamed to [$net getName]_net"
+        $net rename [$net getName]_net
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Final views
 # -----------------------------------------------------------------------------
 

@@ -63,6 +63,67 @@ foreach inst [$block getInsts] {
 puts "Macro pin diodes: $diode_count"
 
 global_connect
+
+# -----------------------------------------------------------------------------
+# Clock fanout
+# -----------------------------------------------------------------------------
+
+# The tree builder can leave a root driving more than the kit's fanout
+# limit of eight. Its loads are split among copies of the driver in order
+# of position, so every branch below it gains the same stage.
+set clock_fanout_limit 8
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    if {[llength $loads] <= $clock_fanout_limit || $driver eq "NULL"} {
+        continue
+    }
+    set master [[$driver getInst] getMaster]
+    set groups [expr {int(ceil([llength $loads] / double($clock_fanout_limit)))}]
+    set loads  [lsort -integer -index 1 $loads]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name clock_split_$split_count
+        set buffer [odb::dbInst_create $block $master $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign $member iterm load_x load_y
+            incr x $load_x
+            incr y $load_y
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        incr split_count
+    }
+    puts "Clock net [$net getName]: [llength $loads] loads split over $groups buffers"
+}
+global_connect
+
+# Constant nets under case analysis are skipped by the design repair, so the
+# test mode net keeps every load until both mode pins are freed
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
@@ -73,11 +134,44 @@ check_placement -verbose
 # Without -allow_congestion the router stops on any overflow that is left
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# -----------------------------------------------------------------------------
+# Repair with global route parasitics
+# -----------------------------------------------------------------------------
+
+# Routed lengths exceed the placement estimate on nets that detour round the
+# macro bands, which leaves weak drivers on long wires. Each repair is
+# followed by an incremental route of the nets that it changed.
+proc reroute_changes {name} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_$name.rpt
+    estimate_parasitics -global_routing
+}
+
+unset_case_analysis [get_ports scan_en]
+repair_design
+reroute_changes design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+reroute_changes setup
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+reroute_changes hold
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+report_design_area
 
 write_db $::env(OUT_DIR)/7_global_route.odb
 
