@@ -25,13 +25,13 @@ UNMATCHED := 'STA-(0349|0351|0361|0363|0366)'
 
 .DELETE_ON_ERROR:
 
-.PHONY: ci synth floorplan scan grid place resize cts route finish gds early check_floorplan image scan_shift xcheck clean
+.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff early check_floorplan image scan_shift xcheck clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(SIGNOFF) --only $(CI_CHECKS)
@@ -79,7 +79,10 @@ $(STAMPS)/cts.sha: flow/scripts/cts.tcl constraints/func.sdc
 $(STAMPS)/route.sha: flow/scripts/route.tcl
 	$(stamp)
 
-$(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py
+$(STAMPS)/eco.sha: flow/scripts/eco.tcl
+	$(stamp)
+
+$(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py flow/scripts/density_fill.py
 	$(stamp)
 
 # -----------------------------------------------------------------------------
@@ -106,6 +109,7 @@ place:     $(PNR)/4_place.odb
 resize:    $(PNR)/5_resize.odb
 cts:       $(PNR)/6_cts.odb
 route:     $(PNR)/8_route.odb
+eco:       $(PNR)/9_eco.odb
 finish:    $(FINAL)/teesta_acq.odb
 gds:       $(FINAL)/teesta_acq.gds
 
@@ -140,6 +144,13 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(PNR) \
 	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR)/8_route.log; exit $${PIPESTATUS[0]}
 
+# The ECO repairs timing against the sign-off's own extraction of the routed
+# database
+$(PNR)/9_eco.odb: $(PNR)/8_route.odb $(STAMPS)/eco.sha
+	$(SIGNOFF) -D layout=$(PNR)/8_route --only parasitics --out $(PNR)/parasitics
+	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(PNR) SPEF_DIR=$(PNR)/parasitics/parasitics \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/9_eco.log; exit $${PIPESTATUS[0]}
+
 # -----------------------------------------------------------------------------
 # Final views and GDS
 # -----------------------------------------------------------------------------
@@ -147,7 +158,7 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(FINAL)/teesta_acq.odb: $(PNR)/8_route.odb $(STAMPS)/finish.sha
+$(FINAL)/teesta_acq.odb: $(PNR)/9_eco.odb $(STAMPS)/finish.sha
 	mkdir -p $(FINAL)
 	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(FINAL) \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log; exit $${PIPESTATUS[0]}
@@ -157,7 +168,31 @@ $(FINAL)/teesta_acq.gds: $(FINAL)/teesta_acq.odb
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FINAL)/streamed.gds -rd output=$(FINAL)/sealed.gds \
 	    -rd width=$$(awk '/^DIEAREA/ {print $$7/1000}' $(FINAL)/teesta_acq.def) \
 	    -rd height=$$(awk '/^DIEAREA/ {print $$8/1000}' $(FINAL)/teesta_acq.def)
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ $(FINAL)/sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FINAL)/metal_filled.gds $(FINAL)/sealed.gds
+	klayout -zz -r flow/scripts/density_fill.py -rd gdsinput=$(FINAL)/metal_filled.gds -rd gdsoutput=$@
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The sign-off run and every own check run to the end, and the target fails
+# afterwards if any of them failed
+SIGNOFF_OUT := $(BUILD)/signoff/teesta_acq
+
+signoff: $(FINAL)/teesta_acq.gds
+	status=0; \
+	$(SIGNOFF) -j $(THREADS) || status=1; \
+	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
+	    scripts/scan_shift.sh || status=1; \
+	WORK=$(BUILD)/xcheck scripts/xcheck.sh || status=1; \
+	DATABASE=$(FINAL)/teesta_acq.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics WORK=$(BUILD)/clock_check \
+	    scripts/clock_check.sh || status=1; \
+	DATABASE=$(SIGNOFF_OUT)/layout/final.odb IR_DIR=$(SIGNOFF_OUT)/ir \
+	    openroad -python -no_splash scripts/em_check.py || status=1; \
+	DATABASE=$(FINAL)/teesta_acq.odb $(OPENROAD) scripts/trunk_check.tcl || status=1; \
+	DATABASE=$(FINAL)/teesta_acq.odb SDC=constraints/func.sdc \
+	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Checks and views

@@ -97,8 +97,8 @@ non-pin faces carry no keep-out.
 1.4 Routing layers
 ------------------
 
-Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
-supply grid.
+Signals route on Metal2 to Metal5, and Metal1 holds only the cell pins and
+the row rails. TopMetal1 and TopMetal2 carry only the supply grid.
 
 2. Pad ring
 ===========
@@ -296,9 +296,23 @@ takes the latest arrival at every sink at the slow corner. The widest
 subtree sets a window that ends at the latest arrival of all. Each subtree
 that starts ahead of the window gets a chain of ``sg13g2_buf_2`` cells in
 front of its root, one for every 0.16 ns of difference, rounded to the
-nearest cell. Three passes are run, each on fresh arrivals. The targets are
-an insertion delay of at most 3.5 ns from the pad and a skew of at most
-0.6 ns between the late arrivals of the core clock's sinks.
+nearest cell. Three passes are run, each on fresh arrivals.
+
+Subtree balancing cannot narrow a subtree from inside, and the register
+tree of 2,173 sinks spreads by about 0.6 ns on its own. After the passes,
+every leaf buffer whose sinks all arrive more than 0.45 ns ahead of the
+latest sink gets ``sg13g2_buf_2`` cells in front of its input, one for
+every 0.12 ns, as long as its own latest sink stays at or before the
+latest arrival. On the timing-driven placement this put 661 cells ahead of
+604 of 1,173 leaves and narrowed the spread of the late arrivals from
+0.640 ns to 0.521 ns (run B, placement parasitics).
+
+The targets are an insertion delay of at most 3.5 ns from the pad and a
+skew of at most 0.6 ns between the late arrivals of the core clock's
+sinks. Insertion delay is taken from the arrival at the ``clk`` pad's
+external pin to the latest arrival at a sink, so it holds the pad cell but
+not the board driver that the constraints place ahead of the pad
+(0.30 ns at the slow corner). The spread of the late arrivals is the skew.
 
 The timer's own latency and skew reports compare early with late arrivals,
 so they include the 5% derate on both sides. The flow prints them next to
@@ -324,16 +338,18 @@ edge of the channel.
 8.1 Layers
 ----------
 
-Signals route on Metal1 to Metal5. The global router keeps back a share of
-each layer's tracks so that the detailed router finds room around pins and
-vias, as listed below.
+Signals route on Metal2 to Metal5. The platform's RC table gives Metal1
+no capacitance and 5.5 times the resistance of Metal3, so on run A the
+nets that global routing put on Metal1 (11.8% of its tracks) read up to
+1.1 ns slow on clock leaves of 40 fF. From run C on, Metal1 carries no
+routing. The global router keeps back a share of each layer's tracks so
+that the detailed router finds room around pins and vias, as listed below.
 
 .. table:: Global routing adjustment
 
    ======  ==========
    Layer   Adjustment
    ======  ==========
-   Metal1  0.80
    Metal2  0.65
    Metal3  0.30
    Metal4  0.15
@@ -355,7 +371,22 @@ After global routing, ``repair_antennas`` adds jumpers to higher layers
 and diodes where the technology's rules require them. Where diodes are still missing after
 detailed routing, repair and routing are run again, at most twice.
 
-8.3 Detailed routing
+8.3 Repair at global route
+--------------------------
+
+Before global routing, any clock net with more than eight loads (the root
+of the ``spi_sck`` tree had 16) is split among copies of its driver, each
+taking the loads nearest one another, so every branch gains one stage. The
+test-mode net, which the electrical repair skips while it is under case
+analysis, is repaired with both mode pins freed.
+
+Placement parasitics underestimate nets that detour round the macro bands.
+On run T6 global routing put 0.27 pF on single-drive gates in detection and
+setup fell from +0.03 ns to -4.19 ns. After global routing the flow
+therefore repairs slew and capacitance, then setup and then hold with the
+router's parasitics, and routes the changed nets again after each step.
+
+8.4 Detailed routing
 --------------------
 
 Global routing must end without overflow, or the flow stops before

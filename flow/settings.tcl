@@ -30,7 +30,10 @@ set macro_bands {
 # Routing
 # -----------------------------------------------------------------------------
 
-set signal_layer_bottom Metal1
+# Metal1 stays with the cell pins and rails. The platform's RC table gives it
+# no capacitance and four times the resistance of Metal3, so nets that the
+# global router put on it read far slower than they route.
+set signal_layer_bottom Metal2
 set signal_layer_top    Metal5
 
 # -----------------------------------------------------------------------------
@@ -88,7 +91,6 @@ set hold_margin  0.03
 # Share of each layer's tracks kept back from the global router, so that
 # detailed routing finds room around pins and vias
 set route_layer_adjustments {
-    Metal1 0.80
     Metal2 0.65
     Metal3 0.30
     Metal4 0.15
@@ -99,6 +101,14 @@ set antenna_diode        sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       20
 set antenna_route_rounds 2
+
+# -----------------------------------------------------------------------------
+# Repair on the routed database
+# -----------------------------------------------------------------------------
+
+# In ns, against the sign-off extraction
+set eco_setup_margin 0.0
+set eco_hold_margin  0.02
 
 # -----------------------------------------------------------------------------
 # Finish

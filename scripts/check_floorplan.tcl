@@ -33,7 +33,7 @@ set utilization_limit 53.0
 set halo_target       40.0
 set spine_target      120.0
 set chain_target      4
-set bottom_target     Metal1
+set bottom_target     Metal2
 set top_target        Metal5
 set grid_step         5
 
@@ -92,6 +92,9 @@ set used 0.0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isCore] || [$master isBlock]} {
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
         incr cells

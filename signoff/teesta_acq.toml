@@ -7,10 +7,14 @@ include = "signoff/teesta_acq.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's routed database before the ECO is judged with -D layout=...
+[vars]
+layout = "build/final/teesta_acq"
+
 [files]
 synth = "build/synth/teesta_acq.v"
-odb   = "build/final/teesta_acq.odb"
-gds   = "build/final/teesta_acq.gds"
+odb   = "$layout.odb"
+gds   = "$layout.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -222,7 +222,9 @@ foreach band $macro_bands {
     set y [expr {$core_y0 + ceil(($y + $band_height + $space - $core_y0) / $row_height) * $row_height}]
 }
 
-cut_rows -halo_width_x 0.96 -halo_width_y 0
+# A row that ends on a macro's edge puts the cells' Activ within 0.21 um of
+# the macro's own (Act.b), so that row is cut as well
+cut_rows -halo_width_x 0.96 -halo_width_y 0.96
 
 # -----------------------------------------------------------------------------
 # Result

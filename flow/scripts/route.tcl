@@ -180,6 +180,7 @@ write_db $::env(OUT_DIR)/7_global_route.odb
 # -----------------------------------------------------------------------------
 
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+global_connect
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
@@ -196,6 +197,7 @@ detailed_route {*}$route_arguments
 # Diodes added after routing need another pass of the router
 for {set round 0} {$round < $antenna_route_rounds && [check_antennas] > 0} {incr round} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    global_connect
     detailed_route {*}$route_arguments
 }
 

@@ -1,0 +1,117 @@
+# =============================================================================
+# trunk_check.tcl
+# Core clock trunk routed at double width
+# =============================================================================
+
+set rule_name clock_trunk
+set layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
+set misses    0
+
+proc miss {message} {
+    global misses
+    puts "MISS  $message"
+    incr misses
+}
+
+if {![file readable $::env(DATABASE)]} {
+    puts "TRUNK CHECK FAIL: cannot read $::env(DATABASE)"
+    exit 1
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Required widths
+# -----------------------------------------------------------------------------
+
+set required [dict create]
+foreach layer $layers {
+    dict set required $layer [expr {2 * [[$tech findLayer $layer] getWidth]}]
+}
+
+# -----------------------------------------------------------------------------
+# Trunk nets
+# -----------------------------------------------------------------------------
+
+set trunk_names [lsort -dictionary [lmap net [$block getNets] {
+    if {![string match clock_trunk_* [$net getName]]} {
+        continue
+    }
+    $net getName
+}]]
+set trunk_nets [lmap name $trunk_names {$block findNet $name}]
+if {[llength $trunk_nets] == 0} {
+    puts "TRUNK CHECK FAIL: no net named clock_trunk_*"
+    exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Rule and wire widths
+# -----------------------------------------------------------------------------
+
+# Each wire segment is read back as a shape, so the widths are those of the
+# routed geometry, not of the rule
+foreach net $trunk_nets {
+    set name   [$net getName]
+    set before $misses
+    set rule   [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        miss "$name has no non-default rule"
+    } elseif {[$rule getName] ne $rule_name} {
+        miss "$name has rule [$rule getName]"
+    }
+
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        miss "$name has no routed wire"
+        continue
+    }
+
+    set paths    [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set item     [odb::dbWirePathShape]
+    set segments 0
+    set narrowest ""
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni $layers} {
+                continue
+            }
+            incr segments
+            set width [expr {min([$shape getDX], [$shape getDY])}]
+            if {$narrowest eq "" || $width < $narrowest} {
+                set narrowest $width
+            }
+            if {$width < [dict get $required $layer]} {
+                miss [format "%s %s segment %.3f um wide at (%.2f %.2f), below %.3f um" $name $layer \
+                    [expr {$width / double($dbu)}] [expr {[$shape xMin] / double($dbu)}] \
+                    [expr {[$shape yMin] / double($dbu)}] [expr {[dict get $required $layer] / double($dbu)}]]
+            }
+        }
+    }
+    if {$segments == 0} {
+        miss "$name has no wire on Metal1 to Metal5"
+        continue
+    }
+    puts [format "%-4s  %-16s rule %-12s %4d segments, narrowest %.3f um" \
+        [expr {$misses > $before ? "MISS" : "ok"}] $name \
+        [expr {$rule eq "NULL" ? "none" : [$rule getName]}] $segments [expr {$narrowest / double($dbu)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+if {$misses > 0} {
+    puts "TRUNK CHECK FAIL: $misses misses on [llength $trunk_nets] trunk nets"
+    exit 1
+}
+puts "TRUNK CHECK PASS: [llength $trunk_nets] trunk nets"
