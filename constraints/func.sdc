@@ -3,8 +3,6 @@
 # Functional mode constraints of the Teesta-ACQ chip
 # =============================================================================
 
-source /opt/signoff/sdc.tcl
-
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
@@ -45,21 +43,21 @@ set_load 10.0 [all_outputs]
 # Sample port
 # -----------------------------------------------------------------------------
 
+# Pad ports are timed against the clock at its own pad pin, where the board
+# budgets are given, so the tree's latency does not enter the delays
 set sample_inputs [get_ports {smp_valid smp_data[*]}]
-set outside [at_mean_arrival smp_clk]
-set_input_delay {*}$outside -max 4.0 $sample_inputs
-set_input_delay {*}$outside -min 1.0 $sample_inputs
+set_input_delay -clock smp_clk -max 4.0 $sample_inputs
+set_input_delay -clock smp_clk -min 1.0 $sample_inputs
 
 # -----------------------------------------------------------------------------
 # SPI
 # -----------------------------------------------------------------------------
 
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set outside [at_mean_arrival spi_sck]
-set_input_delay  {*}$outside -max 16.0 $spi_inputs
-set_input_delay  {*}$outside -min  0.0 $spi_inputs
-set_output_delay {*}$outside -max 18.0 [get_ports spi_miso]
-set_output_delay {*}$outside -min  0.0 [get_ports spi_miso]
+set_input_delay  -clock spi_sck -max 16.0 $spi_inputs
+set_input_delay  -clock spi_sck -min  0.0 $spi_inputs
+set_output_delay -clock spi_sck -max 18.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 
 # -----------------------------------------------------------------------------
 # Crossings between clocks

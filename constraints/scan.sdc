@@ -3,8 +3,6 @@
 # Scan shift constraints of the Teesta-ACQ chip
 # =============================================================================
 
-source /opt/signoff/sdc.tcl
-
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
@@ -40,11 +38,10 @@ set_load 10.0 [all_outputs]
 # Scan ports
 # -----------------------------------------------------------------------------
 
-set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside -max 8.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay  -clock clk -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay  -clock clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # -----------------------------------------------------------------------------
 # Reset and status

@@ -321,9 +321,9 @@ the spread of the late arrivals.
 7.4 Timing repair
 -----------------
 
-Once the tree stands, the constraints are read again with the tree marked
-as built, so that every port budget counts from the mean clock arrival.
-The scan enable is then released from its case analysis for the rest of
+Every port sits on a pad, so its budget counts from the clock's edge at the
+clock's own pad pin and the tree's latency enters no input or output delay.
+Once the tree stands, the scan enable is released from its case analysis for the rest of
 the stage. It is constant in functional mode, so the electrical repair
 would otherwise leave its net with one load per flop, and the shift path
 from each flop to the next scan input would get no hold repair. The

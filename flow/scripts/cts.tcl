@@ -329,17 +329,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# -----------------------------------------------------------------------------
-# Port budgets at the built tree
-# -----------------------------------------------------------------------------
-
-# The SDC measures each port budget from the mean clock arrival once the
-# tree is marked as built
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # The timer's latency and skew reports take early against late arrivals,
 # so the spread of the late arrivals at the sinks is printed as well
 proc report_clock_arrivals {} {

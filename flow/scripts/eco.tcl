@@ -3,7 +3,6 @@
 # Timing repair on the routed database with extracted parasitics
 # =============================================================================
 
-set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../settings.tcl
 

@@ -3,9 +3,6 @@
 # Global routing, antenna repair and detailed routing
 # =============================================================================
 
-# The tree is built, so the SDC measures port budgets from the mean clock
-# arrival
-set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../settings.tcl
 
