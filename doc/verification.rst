@@ -78,6 +78,33 @@ Verilog cannot read loop-indexed assignments to packed arrays in the RTL.
 An elaborated multiplexer passes an unknown select on, so the check is no
 weaker than a simulation of the RTL text.
 
+The layout checks below run after the whole sign-off in ``make signoff``.
+Each was seen to fail on a bad copy of its input (a disconnected SRAM clock
+pin, a cut line in a current file, a trunk net without its rule).
+
+.. table:: Layout checks
+
+   =====================  ======================================================
+   Script                 Check
+   =====================  ======================================================
+   ``clock_check.sh``     latest arrival of ``clk`` at every flop, latch and
+                          SRAM clock pin in each mode and corner, one corner a
+                          session on the sign-off's SPEF; insertion from the
+                          ``clk`` pad pin at most 3.5 ns and spread at most
+                          0.6 ns at the slow corner in func
+   ``em_check.py``        every supply strap and via at 1.25 times the
+                          sign-off's currents against half the technology
+                          LEF's DC limit
+   ``trunk_check.tcl``    every trunk net carries the ``clock_trunk`` rule and
+                          each wire on Metal1 to Metal5 is twice the minimum
+                          width
+   ``check_floorplan``    utilization without fill, keep-outs, pin faces,
+                          orientation and signal layers of the final database
+   =====================  ======================================================
+
+Clock-gate clock pins are listed by the clock check but set neither figure,
+because the gates take the clock early from the trunk's end by design.
+
 3. Status
 =========
 
@@ -85,5 +112,6 @@ Sign-off's ``design`` and ``bench`` checks pass, and coverage reached 99.1%
 of lines and 98.6% of branches. The mutant check catches 25 of 30 mutants
 over all modules (85% needed) and 13 of 20 in control logic (70% needed).
 The survivors, and the reasons each is believed to change no output, stand
-in ``tb/pending``. Gate-level simulation has not been run, because no final
-netlist exists yet.
+in ``tb/pending``. On the routed run A, gate-level simulation of the
+synthesized and final netlists, equivalence and the RTL match passed in the
+whole sign-off run.

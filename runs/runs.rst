@@ -38,6 +38,12 @@ the stage does not give.
    T6    ee44f19     resize     +0.01       0.0         -          -         -    47.5% of 2,050  T6_timing_driven
    T6    ee44f19     clock tree +0.03       0.0         +0.01      -         -    -               T6_timing_driven
    T6    ee44f19     global rt  -4.19       -           -0.89      0         -    -               T6_timing_driven
+   A     8767bbb     global rt  -2.12       -65.1       -0.42      0         -    -               A_C_routing
+   A     8767bbb     detail rt  -6.61       -186        -0.33      -         0    -               A_C_routing
+   B     8767bbb     clock tree -0.01       -0.02       +0.02      -         -    -               A_C_routing
+   C     4aa14b4     global rt  -1.16       -97.9       -0.62      0         -    -               A_C_routing
+   C     4aa14b4     detail rt  -4.03       -160        -0.37      -         0    -               A_C_routing
+   C     ed96e12     ECO        -2.87       -99.7       -0.05      -         0    51% of 2,050    A_C_routing
    ====  ==========  =========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
@@ -49,6 +55,10 @@ tree of that time, which held the first pipelining edits of the engine.
 E6 repeated the repair of R6 without buffer moves (``-skip_buffering``). G6
 is the global route of C6, stopped after the first antenna repair because
 its timing was far from met, so no detailed route was started.
+
+Runs A to C time their routed databases with the sign-off's extraction
+(``signoff run --only parasitics,slack``); the hold figure there is the
+fast corner's. Run B was stopped during detailed routing.
 
 T6 is run P6 again with timing-driven global placement, from the same
 floorplan, scan and power grid database. Its placement script became the

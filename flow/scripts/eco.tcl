@@ -38,6 +38,12 @@ dict for {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
+# On run C the ECO left two trunk nets open at their buffer pins, although
+# no trunk cell had changed, so the trunk is held out of the repair. Whether
+# that alone keeps the nets whole has not been run yet.
+set_dont_touch [get_cells clock_trunk_*]
+set_dont_touch [get_nets clock_trunk_net_*]
+
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
