@@ -16,9 +16,10 @@ The design is **not signed off**. The chip has been taken through every
 stage to a GDS with its pad ring, seal ring and fill, and `signoff run` has
 judged it. Run A (commit 8767bbb flow, routed without the ECO stage) went
 through the whole sign-off in both modes at every corner, with the
-verdict SIGNOFF FAIL; the DRC part of that run had not ended when this
-README was written, and its figures come from the deck reports already
-written. Run C (leaf-trimmed clock tree, signals on Metal2 to Metal5, and
+verdict SIGNOFF FAIL (19 passed; failed routing, ir, drc, lvs, slack,
+clocks, electrical, sdc, constrained and record, the last for want of a
+recorded run in `runs/signoff.csv`; mutants open). The DRC figures below
+come from its deck reports. Run C (leaf-trimmed clock tree, signals on Metal2 to Metal5, and
 the ECO stage and SDC of commit ed96e12) was judged
 on its layout and timing checks only (`--only` placement, macros, grid,
 routing, antenna, parasitics, corners, slack, clocks, electrical, sdc,
