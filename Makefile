@@ -79,7 +79,7 @@ $(STAMPS)/cts.sha: flow/scripts/cts.tcl constraints/func.sdc
 $(STAMPS)/route.sha: flow/scripts/route.tcl
 	$(stamp)
 
-$(STAMPS)/eco.sha: flow/scripts/eco.tcl
+$(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/eco_scan.tcl
 	$(stamp)
 
 $(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py flow/scripts/density_fill.py
@@ -145,11 +145,13 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR)/8_route.log; exit $${PIPESTATUS[0]}
 
 # The ECO repairs timing against the sign-off's own extraction of the routed
-# database
+# database, in the functional mode and then in shift
 $(PNR)/9_eco.odb: $(PNR)/8_route.odb $(STAMPS)/eco.sha
 	$(SIGNOFF) -D layout=$(PNR)/8_route --only parasitics --out $(PNR)/parasitics
 	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(PNR) SPEF_DIR=$(PNR)/parasitics/parasitics \
-	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/9_eco.log; exit $${PIPESTATUS[0]}
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/9_eco_func.log; exit $${PIPESTATUS[0]}
+	DATABASE=$(PNR)/9_eco_func.odb SDC=constraints/scan.sdc OUT_DIR=$(PNR) SPEF_DIR=$(PNR)/parasitics/parasitics \
+	    $(OPENROAD) flow/scripts/eco_scan.tcl 2>&1 | tee $(PNR)/9_eco.log; exit $${PIPESTATUS[0]}
 
 # -----------------------------------------------------------------------------
 # Final views and GDS

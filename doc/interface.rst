@@ -160,6 +160,9 @@ listed below.
    sample pair while both buffers are held      dropped and counted in ``DROPPED_PAIRS``
    sample pair while no acquisition runs        ignored, not counted
    sample pair before the previous is taken     dropped, SAMPLE_OVERRUN set
+   sample pair during ``rst_n`` or the soft     ignored, and a pair under way when the reset
+   reset                                        ends is skipped, not counted, and not taken as
+                                                the previous pair for SAMPLE_OVERRUN
    SPI frame during ``rst_n``                   ignored: reads return zero, writes do nothing
    SPI frame during the soft reset              served: the register file is not reset
    soft reset during a posted grid read         the read is abandoned, VALID stays low

@@ -137,12 +137,122 @@ foreach iterm [$tap_net getITerms] {
 global_connect
 
 # -----------------------------------------------------------------------------
+# Regional drivers on the spine
+# -----------------------------------------------------------------------------
+
+# The macro rows span the core on both sides of the spine, and no layer below
+# Metal5 crosses them upright, so a branch from one row gap to the next is
+# routed round through the spine, up to 1.8 mm for a 0.2 mm step. Each clock
+# net's sinks are therefore split by the row gap they lie in, and each gap
+# gets a driver of its own on the spine, below which the tree stays inside
+# the gap.
+set macro_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set macro_rows [lsort -real -index 0 $macro_rows]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set row_gaps {}
+set gap_start $core_bottom
+foreach row $macro_rows {
+    lassign $row low high
+    if {$low > $gap_start + 1.0} {
+        lappend row_gaps [list $gap_start $low]
+    }
+    set gap_start [expr {max($gap_start, $high)}]
+}
+if {$core_top > $gap_start + 1.0} {
+    lappend row_gaps [list $gap_start $core_top]
+}
+puts "Row gaps: [lmap gap $row_gaps {format {%.0f-%.0f} {*}$gap}]"
+
+proc gap_of {gaps y} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach gap $gaps {
+        lassign $gap low high
+        set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0.0)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+set region_master [[ord::get_db] findMaster $clock_root_buffer]
+set region_nets   {}
+proc split_by_region {block net} {
+    global row_gaps dbu spine_x region_master region_nets
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        dict lappend groups [gap_of $row_gaps $y] $iterm
+    }
+    if {[dict size $groups] < 2} {
+        return [list [$net getName]]
+    }
+    # A clock gate drives its regions through a buffer beside it
+    set source $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set name clock_region_head_[llength $region_nets]
+            set head [odb::dbInst_create $block $region_master $name]
+            $head setLocation {*}[[$iterm getInst] getLocation]
+            $head setPlacementStatus PLACED
+            set source [odb::dbNet_create $block ${name}_net]
+            $source setSigType CLOCK
+            [$head findITerm A] connect $net
+            [$head findITerm X] connect $source
+        }
+    }
+
+    set nets {}
+    dict for {gap iterms} $groups {
+        lassign [lindex $row_gaps $gap] low high
+        set name clock_region_[llength $region_nets]
+        set driver [odb::dbInst_create $block $region_master $name]
+        $driver setLocation [expr {round(($spine_x - [$region_master getWidth] / 2.0 / $dbu) * $dbu)}] \
+                            [expr {round(($low + $high) / 2.0 * $dbu)}]
+        $driver setPlacementStatus PLACED
+        set region_net [odb::dbNet_create $block ${name}_net]
+        $region_net setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $region_net
+        }
+        [$driver findITerm A] connect $source
+        [$driver findITerm X] connect $region_net
+        lappend region_nets [$region_net getName]
+        lappend nets [$region_net getName]
+        puts [format "Region driver %-18s gap %4.0f-%4.0f um, %5d sinks from %s" $name $low $high [llength $iterms] [$net getName]]
+    }
+    assign_ndr -ndr clock_trunk -net [$source getName]
+    return $nets
+}
+
+set split_nets {}
+foreach name [list [$tap_net getName] [$gate_feed getName] {*}$gated_nets] {
+    lappend split_nets {*}[split_by_region $block [$block findNet $name]]
+}
+global_connect
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 
 # The tree builder takes the nets below the trunk, each clock gate's output
 # and each test clock mux output, so that it does not buffer the trunk again
-set tree_nets [list [$tap_net getName] [$gate_feed getName] {*}$gated_nets]
+set tree_nets $split_nets
 set local_nets [dict create]
 foreach port {smp_clk spi_sck} {
     foreach iterm [[[pad_output $block $port] getNet] getITerms] {

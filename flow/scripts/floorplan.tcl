@@ -222,9 +222,11 @@ foreach band $macro_bands {
     set y [expr {$core_y0 + ceil(($y + $band_height + $space - $core_y0) / $row_height) * $row_height}]
 }
 
-# A row that ends on a macro's edge puts the cells' Activ within 0.21 um of
-# the macro's own (Act.b), so that row is cut as well
-cut_rows -halo_width_x 0.96 -halo_width_y 0.96
+# Rows stop 4 um clear of every macro. Cells closer than that break the
+# well rules against the macro's own wells and buried layer (NW.b1 1.8 um,
+# NBL.d 2.2 um, NBL.c 3.2 um), and a row ending on the macro's edge runs
+# its Metal1 rails into the macro's inner Metal1.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 
 # -----------------------------------------------------------------------------
 # Result

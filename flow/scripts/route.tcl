@@ -152,8 +152,11 @@ proc reroute_changes {name} {
     estimate_parasitics -global_routing
 }
 
-unset_case_analysis [get_ports scan_en]
+# The test mode pin is freed for the design repair, or the reset bypass
+# behind it keeps its overloaded gates
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 reroute_changes design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 reroute_changes setup
