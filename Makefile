@@ -109,7 +109,7 @@ place:     $(PNR)/4_place.odb
 resize:    $(PNR)/5_resize.odb
 cts:       $(PNR)/6_cts.odb
 route:     $(PNR)/8_route.odb
-eco:       $(PNR)/9_eco.odb
+eco:       $(PNR)/9_eco2.odb
 finish:    $(FINAL)/teesta_acq.odb
 gds:       $(FINAL)/teesta_acq.gds
 
@@ -144,14 +144,23 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(PNR) \
 	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR)/8_route.log; exit $${PIPESTATUS[0]}
 
-# The ECO repairs timing against the sign-off's own extraction of the routed
-# database, in the functional mode and then in shift
+# Each ECO round repairs timing against the sign-off's own extraction of
+# the database before it, in the functional mode and then in shift. Nets
+# that the first round buffers are routed round the macro rows again, so a
+# second round follows on the first one's extraction.
+define eco_round
+	$(SIGNOFF) -D layout=$(PNR)/$(1) --only parasitics --out $(PNR)/$(2)_parasitics
+	ECO=$(2) DATABASE=$(PNR)/$(1).odb SDC=constraints/func.sdc OUT_DIR=$(PNR) SPEF_DIR=$(PNR)/$(2)_parasitics/parasitics \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/$(2)_func.log; exit $${PIPESTATUS[0]}
+	ECO=$(2) DATABASE=$(PNR)/$(2)_func.odb SDC=constraints/scan.sdc OUT_DIR=$(PNR) SPEF_DIR=$(PNR)/$(2)_parasitics/parasitics \
+	    $(OPENROAD) flow/scripts/eco_scan.tcl 2>&1 | tee $(PNR)/$(2).log; exit $${PIPESTATUS[0]}
+endef
+
 $(PNR)/9_eco.odb: $(PNR)/8_route.odb $(STAMPS)/eco.sha
-	$(SIGNOFF) -D layout=$(PNR)/8_route --only parasitics --out $(PNR)/parasitics
-	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(PNR) SPEF_DIR=$(PNR)/parasitics/parasitics \
-	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/9_eco_func.log; exit $${PIPESTATUS[0]}
-	DATABASE=$(PNR)/9_eco_func.odb SDC=constraints/scan.sdc OUT_DIR=$(PNR) SPEF_DIR=$(PNR)/parasitics/parasitics \
-	    $(OPENROAD) flow/scripts/eco_scan.tcl 2>&1 | tee $(PNR)/9_eco.log; exit $${PIPESTATUS[0]}
+	$(call eco_round,8_route,9_eco)
+
+$(PNR)/9_eco2.odb: $(PNR)/9_eco.odb
+	$(call eco_round,9_eco,9_eco2)
 
 # -----------------------------------------------------------------------------
 # Final views and GDS
@@ -160,7 +169,7 @@ $(PNR)/9_eco.odb: $(PNR)/8_route.odb $(STAMPS)/eco.sha
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(FINAL)/teesta_acq.odb: $(PNR)/9_eco.odb $(STAMPS)/finish.sha
+$(FINAL)/teesta_acq.odb: $(PNR)/9_eco2.odb $(STAMPS)/finish.sha
 	mkdir -p $(FINAL)
 	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(FINAL) \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log; exit $${PIPESTATUS[0]}

@@ -90,9 +90,11 @@ A hard placement blockage of 40 um covers the pin face of every macro, over
 the macro's full width. It keeps the pin access free and holds the SRAM
 hold cells at the edge of the channel. Channel widths are measured between
 macro edges and include these keep-outs, so channel C and channel A keep
-110 um of rows and channel B 230 um. Rows are cut under the macros with
-two sites of clearance on each side. The back-to-back gaps and the
-non-pin faces carry no keep-out.
+110 um of rows and channel B 230 um. The back-to-back gaps and the
+non-pin faces carry no keep-out. Rows stop 4 um clear of every macro on all
+four sides, since the wells and buried layer inside the SRAMs need 1.8 to
+3.2 um to the cells' own wells (NW.b1, NBL.d, NBL.c), and a row that ends
+on a macro's edge runs its Metal1 rails into the macro's inner Metal1.
 
 1.4 Routing layers
 ------------------
@@ -263,10 +265,31 @@ The last trunk buffer drives the main tree. A second buffer of the same size
 beside it feeds the six clock gates, so that the trees behind the gates start
 at the trunk's end rather than at the leaves of the main tree.
 
-7.2 Trees
+7.2 Regional drivers
+--------------------
+
+The macro rows span the core on both sides of the spine, and below Metal5
+no routing layer crosses them in the vertical direction. On run C a tree
+branch from one row gap to the next was routed through the spine, 1,852 um
+of wire between two buffers 208 um apart, and the latest leaves of
+detection hung on 3.2 mm of wire behind one buffer. The routed insertion
+delay came out 1.2 ns above the tree stage's estimate.
+
+Before the tree is built, the sinks of the main tree, of the clock gate
+feed and of each gated clock are therefore split by the row gap in which
+they lie (a macro's clock pin counts for the gap that its pin face opens
+onto). Each gap gets its own ``sg13g2_buf_16`` on the spine at the gap's
+height, so the tree below it stays inside the gap and only the driver's
+input wire runs along the spine. A clock gate feeds its regional drivers
+through a buffer beside it. The nets from the trunk and the gates to the
+regional drivers carry the trunk's non-default rule. On run B's placement
+this took the latest clock arrival at global route from 5.36 ns to
+3.54 ns at the slow corner.
+
+7.3 Trees
 ---------
 
-The tree builder works on the nets below the trunk: the main tree, the
+The tree builder works on the nets below the regional drivers: the main tree, the
 clock gate feed, the net behind each clock gate, and the outputs of the two
 test clock muxes, which carry ``smp_clk`` and ``spi_sck`` in functional
 mode. The main tree drives the flip-flops and the SRAM clock pins, which the
@@ -286,7 +309,7 @@ keep every clock buffer within the library's fanout limit of 8.
    SRAM clock pins per cluster     4 at most
    ==============================  ===========================================
 
-7.3 Balancing
+7.4 Balancing
 -------------
 
 The builder balances each net on its own, so the register tree, the macro
@@ -318,7 +341,7 @@ The timer's own latency and skew reports compare early with late arrivals,
 so they include the 5% derate on both sides. The flow prints them next to
 the spread of the late arrivals.
 
-7.4 Timing repair
+7.5 Timing repair
 -----------------
 
 Every port sits on a pad, so its budget counts from the clock's edge at the
@@ -394,6 +417,41 @@ detailed routing. The database is written after global routing and after
 detailed routing. The flow fails if the router leaves any violation, any
 antenna violation or any unrouted net.
 
+8.5 Repair on the routed database
+---------------------------------
+
+The routed database is extracted by the sign-off's own parasitics check,
+and the repair reads those SPEF files for the slow and fast corners. A
+first session repairs the functional mode: slew and capacitance with both
+mode pins freed, then setup and hold with the scan enable freed. The
+clock trunk is held out of the repair. The design repair places buffers
+as if each wire ran straight between its pins, but a net from one row gap
+to the next is routed round a macro row, at up to nine times that length
+on run D (1,678 um for two pins 181 um apart). The session therefore gives
+the repair twice the platform's wire resistance and capacitance per
+micron.
+
+A second session reads the shift-mode constraints. In shift every clock
+mux selects ``clk``, so the scan inputs meet a clock tree that the
+functional mode never times against them. The hold repair does not buffer
+the nets that the input pads drive, so each chain's first scan pin gets
+``sg13g2_dlygate4sd3_1`` cells in front of it until its hold is met. Hold
+and then setup are repaired next, which bounds the reset bypass from the
+``rst_n`` pad. On run C's repaired database this took shift-mode hold from
+-2.621 ns to +0.021 ns and the reset bound from -2.841 ns to +0.042 ns,
+with 22 delay cells and 47 hold buffers (timing before rerouting).
+
+Only new and resized cells are legalized. A cell counts as changed when its
+place, its master or the net on any of its pins differs from the record
+taken before the first session, so cells whose input pins the repair
+swapped are caught too. The wires of every net on a changed cell are
+removed, the design is routed globally afresh, and the detailed router
+routes the nets without wires. Antenna repair is run again where the new
+routes need it.
+
+A round of repair leaves new long nets of its own, so the flow runs a
+second round on the first round's extraction.
+
 9. Final views
 ==============
 
@@ -409,5 +467,6 @@ cells are replaced by the GDS of the standard cells, the I/O cells, the bond
 pad and the four SRAMs. The seal ring and the metal fill (Metal1 to
 TopMetal2) are then added to the top cell by the PDK's ``sealring.py`` and
 ``filler.py``. The script's Activ and GatPoly fill is not run, because it
-takes well over half an hour on a die of this size, so the Activ and
-GatPoly density rules still need a fill of their own.
+takes well over half an hour on a die of this size. The flow's own
+``density_fill.py`` fills Activ, GatPoly and Metal1 in tiles outside the
+cell outlines instead.

@@ -5,13 +5,24 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../settings.tcl
-source $::env(OUT_DIR)/9_eco_before.tcl
+source $::env(OUT_DIR)/$::env(ECO)_before.tcl
 
 set block [ord::get_db_block]
 
+# A cell's place, master and the net on each of its pins. Pin swapping
+# changes only the last.
+proc signature {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list {*}[$inst getLocation] [[$inst getMaster] getName] $nets]
+}
+
 proc unchanged {before inst} {
     set name [$inst getName]
-    return [expr {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]}]
+    return [expr {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]}]
 }
 
 # -----------------------------------------------------------------------------
@@ -36,22 +47,6 @@ report_worst_slack -min -digits 3
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 dict for {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# The pins that the functional session changed are connected again, so that
-# the incremental router takes their nets up with this session's changes
-foreach inst [$block getInsts] {
-    if {[unchanged $before $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
 }
 
 set_dont_touch [get_cells clock_trunk_*]
@@ -112,6 +107,11 @@ repair_timing -hold  -hold_margin  $eco_hold_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 global_connect
 
+# The router may move the trunk's wires, and antenna repair must then be
+# free to put a diode on it
+unset_dont_touch [get_cells clock_trunk_*]
+unset_dont_touch [get_nets clock_trunk_net_*]
+
 # Only new and resized cells may move
 foreach inst [$block getInsts] {
     if {[unchanged $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -149,9 +149,11 @@ dict for {name net} $changed {
 }
 puts "ECO: [dict size $changed] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_eco.rpt
+# The global route is run afresh rather than incrementally. The detailed
+# router keeps the wires of every net that still has them.
+global_route -congestion_report_file $::env(OUT_DIR)/$::env(ECO)_congestion.rpt
 set_thread_count $::env(THREADS)
-set route_arguments [list -output_drc $::env(OUT_DIR)/eco_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $::env(OUT_DIR)/$::env(ECO)_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 # Rerouted long nets can break the antenna rules again
@@ -161,17 +163,17 @@ for {set round 0} {$round < $antenna_route_rounds && [check_antennas] > 0} {incr
     detailed_route {*}$route_arguments
 }
 
-set antennas   [check_antennas -report_file $::env(OUT_DIR)/eco_antenna.rpt]
+set antennas   [check_antennas -report_file $::env(OUT_DIR)/$::env(ECO)_antenna.rpt]
 set violations [drt::detailed_route_num_drvs]
 puts "Router violations: $violations, antenna violations: $antennas"
 
-write_db $::env(OUT_DIR)/9_eco.odb
+write_db $::env(OUT_DIR)/$::env(ECO).odb
 
 if {$violations > 0} {
-    error "the ECO route left $violations violations, see $::env(OUT_DIR)/eco_drc.rpt"
+    error "the ECO route left $violations violations, see $::env(OUT_DIR)/$::env(ECO)_drc.rpt"
 }
 if {$antennas > 0} {
-    error "$antennas nets break the antenna rules after the ECO, see $::env(OUT_DIR)/eco_antenna.rpt"
+    error "$antennas nets break the antenna rules after the ECO, see $::env(OUT_DIR)/$::env(ECO)_antenna.rpt"
 }
 if {![design_is_routed -verbose]} {
     error "some nets are not routed after the ECO"

@@ -1,0 +1,122 @@
+.. ============================================================================
+.. D_regional_clock.rst
+.. Run D: regional clock drivers and the shift-mode ECO
+.. ============================================================================
+
+=====================================================
+Run D: regional clock drivers and the shift-mode ECO
+=====================================================
+
+1. Cause
+========
+
+Run C's routed clock tree read 4.526 ns of insertion from the pad pin and
+1.337 ns of spread, against 3.33 ns and 0.521 ns at the tree stage. The
+clock path to the latest sink (``core.detect.input_high[57]``), timed on
+the sign-off extraction of run C, showed where the difference came from.
+
+.. code-block:: text
+
+   clkbuf_1_1_0_core.detect.detect_clk/X   0.507 pF   wire 0.301 ns  slew 0.587
+   clkbuf_6_34__f_core.detect.detect_clk/X 0.615 pF   wire 0.503 ns  slew 0.960
+   clkbuf_leaf_261_core.detect.detect_clk/X           arrival 4.453 ns
+
+The first of these nets joins two buffers 208 um apart with 1,852 um of
+wire, and the second drives five leaf buffers 430 to 650 um away with
+3,217 um. The macro rows span the core on both sides of the spine, the
+SRAMs block Metal1 to Metal4, and no vertical layer is left above them, so
+every branch from one row gap to the next runs round through the spine.
+The tree builder does not see this, and neither does the placement
+estimate that balances the tree. Detection has its registers in three row
+gaps (the north band, the channel between the grid banks and the spine),
+so its tree crossed macro rows more than any other.
+
+The same extraction gave the shift-mode misses: the scan inputs reach their
+first flop 2.62 ns before the clock at the slow corner, since the
+functional constraints do not time them and the ECO had repaired the
+functional mode only, and the reset bypass from ``rst_n`` missed its
+7.30 ns bound by 2.84 ns through an ``sg13g2_nand2_1`` with 0.39 pF and a
+3.6 ns slew, which the design repair skipped while ``test_mode`` was under
+case analysis.
+
+Run A's DRC markers for the well and buried-layer rules (NW.b1, NBL.c,
+NBL.d, NW.c, NW.d, NW.f) lay along the SRAM edges, as did its Metal1 and
+LVS faults, where cell rows ran up to the macros.
+
+2. Fix
+======
+
+- The clock tree stage splits the sinks of the main tree, the clock gate
+  feed and each gated clock by row gap, with one ``sg13g2_buf_16`` for each
+  gap on the spine at the gap's height (28 regional drivers on run D). The
+  tree builder then works on each regional net, so no branch below a
+  regional driver leaves its gap.
+- Rows stop 4 um clear of every macro on all sides (``cut_rows``).
+- The ECO runs in two sessions. The first repairs the functional mode, now
+  with ``test_mode`` freed for the design repair. The second reads the
+  shift-mode SDC, puts ``sg13g2_dlygate4sd3_1`` cells in front of the
+  first scan pin of each chain until its hold is met, repairs hold and
+  setup, and then legalizes and reroutes everything that both sessions
+  changed.
+
+3. Trial on run B's placement
+=============================
+
+The regional tree was first built on run B's setup-repair database (the
+floorplan of commit 8767bbb) and globally routed, against run B's own
+tree, with the same global route settings. Arrivals are the latest rising
+arrivals at every register clock pin at the slow corner, with global
+route parasitics, and include ``smp_clk`` and ``spi_sck`` sinks at the
+low end.
+
+.. table:: Clock arrivals at global route, run B placement
+
+   ======================  ===========  ==================
+   Figure                  Run B tree   Regional drivers
+   ======================  ===========  ==================
+   Median sink arrival     3.965 ns     3.333 ns
+   99th percentile         4.990 ns     3.469 ns
+   Latest sink             5.361 ns     3.537 ns
+   Overflow                0            0
+   ======================  ===========  ==================
+
+The shift-mode session was tried on run C's repaired database with run
+C's sign-off extraction, up to the repair (no reroute).
+
+.. code-block:: text
+
+   worst slack max -2.841   worst slack min -2.621          (shift mode, before)
+   Scan input scan_in[0] core.receiver.pair_word[18]$_DFFE_PN0P_/SCD: hold slack 0.047 ns after 6 delay cells
+   Scan input scan_in[3] core.detect.host_read_data[26]$_DFFE_PP_/SCD: hold slack 0.234 ns after 6 delay cells
+   [INFO RSZ-0032] Inserted 47 hold buffers.
+   worst slack min 0.021    worst slack max 0.042           (after)
+
+In the first version of the session, setup repair ran ahead of hold
+repair, and the hold repair's final step took back the setup repair's
+resizing as well, so that no cell had changed afterwards. Hold is
+therefore repaired first.
+
+4. Run D
+========
+
+Run D is the whole flow from synthesis with the scripts of commit
+fc610cc.
+
+.. table:: Run D by stage, slow corner
+
+   ==================  ==========  ==========  ==========
+   Stage               WNS (ns)    TNS (ns)    Hold (ns)
+   ==================  ==========  ==========  ==========
+   Placement           -0.47       -8.89       -
+   Resize              -0.02       -0.1        -
+   Clock tree          -0.63       -0.66       +0.03
+   Global route        -6.81       -609        -0.34
+   After GR repair     -0.89       -33.0       -0.28
+   ==================  ==========  ==========  ==========
+
+The clock tree stage estimated the latest arrivals of ``clk`` between
+2.778 and 3.535 ns at the slow corner (a spread of 0.757 ns) after 30
+balancing buffers and 718 trimming cells ahead of 308 of 1,024 leaf
+buffers. Global routing ended without overflow. The repair at global route
+inserted 306 buffers for slew and capacitance, 389 for setup and 14 for
+hold.
