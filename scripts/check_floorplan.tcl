@@ -69,18 +69,39 @@ set top    [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 verdict "database signal layers" \
     [expr {$bottom eq $bottom_target && $top eq $top_target}] "$bottom to $top"
 
+# Highest routing level that a wire's paths and vias reach
+proc wire_top_level {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set top 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set level [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set level [[[$decoder getVia] getTopLayer] getRoutingLevel]
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set level [[$decoder getLayer] getRoutingLevel]
+        } else {
+            continue
+        }
+        set top [expr {max($top, $level)}]
+    }
+    return $top
+}
+
+set wire_limit [[$tech findLayer $top_target] getRoutingLevel]
 set high_wires 0
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > [$block getMaxRoutingLayer]} {
-            incr high_wires
-        }
+    incr routed_nets
+    if {[wire_top_level [$net getWire]] > $wire_limit} {
+        incr high_wires
     }
 }
-verdict "signal wires above $top_target" [expr {$high_wires == 0}] "$high_wires shapes"
+verdict "signal wires above $top_target" [expr {$high_wires == 0}] "$high_wires of $routed_nets routed nets"
 
 # -----------------------------------------------------------------------------
 # Utilization
@@ -243,7 +264,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The next chain element on a net, looking through repair buffers
+# The next chain element on a net, looking through repair buffers and
+# hold cells
 proc next_element {net} {
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -254,7 +276,7 @@ proc next_element {net} {
     }
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && [[$iterm getMTerm] getName] eq "A"} {
             set found [next_element [[[$iterm getInst] findITerm X] getNet]]
             if {$found ne "NULL"} {
                 return $found
@@ -265,13 +287,14 @@ proc next_element {net} {
 }
 
 # The scan output pad at the end of a chain, looking through repair buffers
+# and hold cells
 proc output_pad {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "c2p"} {
             return $inst
         }
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        if {([string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]) && [[$iterm getMTerm] getName] eq "A"} {
             set found [output_pad [[$inst findITerm X] getNet]]
             if {$found ne "NULL"} {
                 return $found

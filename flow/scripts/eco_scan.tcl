@@ -144,6 +144,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets under a non-default rule are routed afresh as well. The router
+# otherwise moves their wires round the new routes and left nine of them
+# open on run D.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set changed [$net getName] $net
+    }
+}
 dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
 }
