@@ -120,3 +120,84 @@ balancing buffers and 718 trimming cells ahead of 308 of 1,024 leaf
 buffers. Global routing ended without overflow. The repair at global route
 inserted 306 buffers for slew and capacitance, 389 for setup and 14 for
 hold.
+
+Detailed routing ended with no violation and no antenna violation after
+two rounds of antenna repair. Timed on the sign-off's extraction, the
+routed database gave the figures below. The clock met its spread target
+for the first time, while setup fell to -5.77 ns on data nets that detour
+round the grid-bank rows.
+
+.. code-block:: text
+
+   CLOCK func slow insertion 3.555 ns spread 0.436 ns
+   CLOCK func typical insertion 2.368 ns spread 0.289 ns
+   CLOCK func fast insertion 1.709 ns spread 0.245 ns
+   fail setup/func/slow_1p08V_125C: -5.7745 ns, core.detect.candidate_key[147]$_DFF_P_/Q
+        to core.detect.semi_value[62]$_DFF_P_/D; 289 of 14224 endpoints miss
+
+The worst path starts on a flop in the channel between the grid banks and
+ends in the north band. Its nets run round grid banks 2 and 3, as the
+routed lengths show.
+
+.. code-block:: text
+
+   _184841_/Y   2 pins 181 um apart   routed 1,678 um   0.431 pF, slew 6.4 ns
+   _184569_/Y   2 pins 235 um apart   routed 1,933 um   0.399 pF, slew 1.95 ns
+   candidate_key[147]/Q  6 pins in a 370 x 200 um box   routed 2,300 um   0.485 pF
+
+Global routing estimated this path at -0.89 ns after its repair: the
+repair buffers each net as if it ran straight, and the global route
+parasitics use the platform's RC per micron. Both ECO sessions read the
+sign-off's own extraction instead.
+
+5. Whole sign-off before the ECO
+================================
+
+The routed database was finished (fill cells, final views) and streamed to
+a GDS with its seal ring and fill, and the whole sign-off ran on it
+(`build/signoff_D_noeco`).
+
+.. table:: Sign-off of run D before the ECO, against run A
+
+   ==============  ==============================  ===========================
+   Check           Run A                           Run D
+   ==============  ==============================  ===========================
+   lvs             six faults at SRAM edges        pass
+   ir              VDD 1.84%                       pass, VDD 0.88%, VSS 0.72%
+   clocks          slew up to 807 ps               pass
+   antenna         pass                            pass
+   slack           setup -6.61 ns                  setup -5.77 ns
+   electrical      385 slew, 205 capacitance       312 slew, 153 capacitance
+   routing         top_layer (tool)                top_layer (tool)
+   ==============  ==============================  ===========================
+
+Antenna, clocks, ir and lvs were reported as failed in this run only
+because their pending rows, written for run A or C, had nothing left under
+them. The own checks on the same database gave 3 EM items over (107% on one
+VSS Metal1 rail at the west core edge, against 40 items and 157% on run
+A), 9 trunk stubs at 0.20 um on 5 nets, and a clean floorplan and chain
+check once ``check_floorplan.tcl`` could read routed wires.
+
+6. ECO of run D
+===============
+
+The first ECO round used the functional session of commit fc610cc and the
+shift session of the commits after it. It stopped three times on the
+routed database, and each stop changed the scripts.
+
+.. code-block:: text
+
+   [ERROR DRT-0206] checkConnectivity error.      _097275_, _095824_ and 9 more, 1 pin not visited
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clock_trunk_net_3
+   fail fast_1p32V_m40C: 9 of 74538 loaded nets have no or partial parasitics:
+        clock_gate_feed, clock_trunk_net_2, clock_region_head_8_net, ...
+
+The first came from pin swaps. The change record held each cell's place
+and master only, so a cell whose inputs the repair had swapped counted as
+unchanged and kept wires that ran to the wrong pins. The record now holds
+the net on every pin as well, which raised the rerouted nets from 647 to
+2,418. The second came from the antenna repair, which must put a diode on
+the trunk once the router has moved it. The third came from the detailed
+router, which moved the wires of nets under the trunk's non-default rule
+round the new routes and left nine of them open. The shift session now
+strips and reroutes every such net.

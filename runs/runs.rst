@@ -44,6 +44,11 @@ the stage does not give.
    C     4aa14b4     global rt  -1.16       -97.9       -0.62      0         -    -               A_C_routing
    C     4aa14b4     detail rt  -4.03       -160        -0.37      -         0    -               A_C_routing
    C     ed96e12     ECO        -2.87       -99.7       -0.05      -         0    51% of 2,050    A_C_routing
+   D     fc610cc     placement  -0.47       -8.89       -          -         -    47% of 2,050    D_regional_clock
+   D     fc610cc     resize     -0.02       -0.1        -          -         -    47% of 2,050    D_regional_clock
+   D     fc610cc     clock tree -0.63       -0.66       +0.03      -         -    -               D_regional_clock
+   D     fc610cc     global rt  -0.89       -33.0       -0.28      0         -    -               D_regional_clock
+   D     fc610cc     detail rt  -5.77       -273        -0.08      -         0    -               D_regional_clock
    ====  ==========  =========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
@@ -56,7 +61,7 @@ E6 repeated the repair of R6 without buffer moves (``-skip_buffering``). G6
 is the global route of C6, stopped after the first antenna repair because
 its timing was far from met, so no detailed route was started.
 
-Runs A to C time their routed databases with the sign-off's extraction
+Runs A to D time their routed databases with the sign-off's extraction
 (``signoff run --only parasitics,slack``); the hold figure there is the
 fast corner's. Run B was stopped during detailed routing.
 

@@ -8,81 +8,84 @@ port, correlates them over an 8 by 256 delay-Doppler grid with a two-lane
 radix-2 transform engine, zooms in on the peak, and reports delay, Doppler
 and complex gain to the host over SPI.
 
-![Routed layout, run C after the ECO](runs/teesta_acq_routed.png)
+![Routed layout, run D before its ECO](runs/teesta_acq_routed.png)
 
 ## Status
 
-The design is **not signed off**. The chip has been taken through every
-stage to a GDS with its pad ring, seal ring and fill, and `signoff run` has
-judged it. Run A (commit 8767bbb flow, routed without the ECO stage) went
-through the whole sign-off in both modes at every corner, with the
-verdict SIGNOFF FAIL (19 passed; failed routing, ir, drc, lvs, slack,
-clocks, electrical, sdc, constrained and record, the last for want of a
-recorded run in `runs/signoff.csv`; mutants open). The DRC figures below
-come from its deck reports. Run C (leaf-trimmed clock tree, signals on Metal2 to Metal5, and
-the ECO stage and SDC of commit ed96e12) was judged
-on its layout and timing checks only (`--only` placement, macros, grid,
-routing, antenna, parasitics, corners, slack, clocks, electrical, sdc,
-constrained, exceptions). Every miss stands in `tb/pending` with its
-figure. The runs are recorded in `runs/runs.rst` and
-`runs/A_C_routing.rst`.
+The design is **not signed off**. Run D is the whole flow from synthesis
+with the scripts of commit fc610cc: rows cut 4 um clear of every macro,
+one clock driver for each gap between the macro rows, and a shift-mode ECO
+session. It routed with no violation, and the whole sign-off run on its
+routed database before the ECO (`signoff run -D
+layout=build/runD_noeco/final/teesta_acq`, whose GDS has the pad ring, seal
+ring and fill) passed lock, design, size, structure, bench, crossings,
+equiv, placement, antenna, parasitics, coverage, corners, grid, macros,
+gatesim, power, ir, rtl, lvs, exceptions and sdc. It failed slack,
+electrical, routing (a tool fault, see below), constrained and mutants,
+which stand in `tb/pending`. Antenna, clocks, ir and lvs failed in that
+run only because their old pending rows had nothing left under them;
+those rows are removed. DRC was still running when this was written. The
+ECO of run D is described in `runs/D_regional_clock.rst`, with its own
+figures where it has been judged.
 
-**RTL freeze** is declared at commit 6c2626f, the last RTL change. The
-routed runs called for no RTL change: their misses lie in the tree, the
-long nets of the placement and the floorplan's macro edges. Coverage is in
-CI from this landing.
+**RTL freeze** is declared at commit 6c2626f, the last RTL change.
 
-**Core outline.** From the cell area of run C after the ECO (2,147,561 um2
-of cells and macros), a square core of 2,015 um gives 52.9%, and the die
-with the 370 um pad ring on each side is 2,755 um. The runs here used the
-2,050 um core (51% after routing). That outline is fixed from now on.
+**Core outline.** A square core of 2,015 um gives 52.9% for the cell area of
+run C after its ECO. The runs used the 2,050 um core (51% after routing),
+and that outline is fixed.
 
 The table gives the targets against the latest measured figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 7.30 ns, slow corner | no negative slack | setup -2.87 ns (215 endpoints), hold -0.05 ns (3 endpoints, fast corner) | C after ECO, sign-off extraction |
-| Same, before the ECO | | setup -4.03 ns, hold -0.37 ns | C |
-| Scan mode | no negative slack | hold -2.62 ns at the scan inputs, recovery -2.84 ns from rst_n | C after ECO |
+| Core clock 7.30 ns, slow corner | no negative slack | setup -5.77 ns (289 endpoints), hold -0.08 ns (1 endpoint) | D before ECO, whole sign-off |
+| Same, typical and fast corners | no negative slack | setup -0.34 ns (typical), hold -0.035 ns (fast, 15 endpoints) | D before ECO |
+| Same, after the ECO | | setup -2.87 ns, hold -0.05 ns | C after ECO |
+| Scan mode | no negative slack | hold -2.95 ns at the scan inputs, reset bound -2.13 ns | D before ECO |
+| Scan mode, ECO shift session | | hold +0.021 ns, reset bound +0.042 ns (timing before reroute) | C's ECO database |
 | Segment interval, two lanes | 9,000 cycles or fewer | 7,079 cycles | bench `workload` |
-| Cells | about 32,000 | 116,238 synthesized (59,986 buffers); sign-off size check passes | A |
+| Cells | about 32,000 | 116,238 synthesized (59,986 buffers); sign-off size check passes | A, D |
 | Utilization | 53% | 51% of the 2,050 um core after routing | C |
-| Bench, gate-level simulation, equivalence, RTL match | pass | all pass | A |
-| Coverage | 90% lines and branches | 99.15% lines, 98.64% branches | CI |
-| Mutants | 85% all, 70% control | 83% (25 of 30), 65% (13 of 20) | A |
-| Crossings, structure | pass | pass | A |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 4.526 ns from the pad pin, 1.337 ns spread | C before ECO, `clock_check.sh` |
-| Static IR drop | 1.6% at peak | VDD 1.84%, VSS 0.76% | A |
-| Electromigration | half the LEF limit at 1.25 x peak | 40 items over, worst 157% on VDD Metal1 rails | A, `em_check.py` |
-| Global route | no overflow | 0 overflow | A, C |
-| Router violations, antennas | none | 0 and 0 (A); 0 and 1 (C after ECO) | A, C |
-| DRC | clean | M1.b, M1.e, Cnt.c at two SRAM edges, NW.b1 and NBL in the top band, Pad.fR in the kit's pads, metal density windows over the SRAM bands | A |
-| LVS | clean | six faults where rows abut SRAM bottom edges | A |
+| Bench, gate-level simulation, equivalence, RTL match | pass | all pass | D |
+| Coverage | 90% lines and branches | 99.15% lines, 98.64% branches | D, CI |
+| Mutants | 85% all, 70% control | 83% (25 of 30), 65% (13 of 20) | D |
+| Crossings, structure | pass | pass | D |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.555 ns from the pad pin, 0.436 ns spread (run C: 4.526, 1.337) | D routed, `clock_check.sh` |
+| Clock-pin slew at typical | 150 ps | passes | D |
+| Static IR drop | 1.6% at peak | VDD 0.88%, VSS 0.72% (run A: 1.84%) | D |
+| Electromigration | half the LEF limit at 1.25 x peak | 3 segments at 107% on one VSS Metal1 rail (run A: 40 items, 157%) | D, `em_check.py` |
+| Global route | no overflow | 0 overflow | D |
+| Router violations, antennas | none | 0 and 0 | D |
+| LVS | clean | passes (run A: six faults at SRAM edges) | D |
+| DRC | clean | run A: Metal1, Cont and well rules at the SRAM edges, metal density windows; run D running | A |
 
 ## Open items
 
-- Setup misses by 2.87 ns on single-drive gates with 0.25 to 0.64 pF of
-  routed wire. The ECO removed three quarters of the slew and capacitance
-  violations but kept 115 and 157. A further ECO round, and buffering the
-  long nets before routing, are the next steps.
-- The routed clock tree reads 4.5 ns of insertion and 1.3 ns of spread,
-  against 3.3 ns and 0.5 ns estimated at the tree stage. The estimate
-  misleads on this chip, so the tree has to be balanced on extracted
-  parasitics.
-- The DRC and LVS faults, the IR hot spot and the worst EM rails all lie
-  where cell rows end on an SRAM's bottom edge. The floorplan now cuts
-  those rows (commit 4aa14b4), but no run has used it yet.
-- The ECO of run C left two trunk nets open and one antenna ratio at 202;
-  the ECO now holds the trunk out of the repair, untested.
-- In scan mode the ECO repaired nothing, so the scan inputs miss hold and
-  the reset bypass misses recovery.
+- Setup misses by 5.77 ns on run D before its ECO. The worst nets run from
+  one row gap to the next round the grid-bank rows, at up to nine times the
+  distance between their pins (1,678 um of wire for two pins 181 um
+  apart), so the repair at global route, which sees the straight wire,
+  leaves single-drive gates on 0.4 to 0.6 pF. The ECO now gives its design
+  repair twice the wire RC and runs two rounds; their result on run D is
+  not yet judged by the sign-off.
+- Run D's first ECO stopped twice on the routed database: with 11 nets
+  whose wires still ran to pins that the repair had swapped, and with nine
+  trunk and regional clock nets that the router left open. Both are fixed
+  in the ECO scripts (commits 62e1858 and aa17eaa); the second rerun is
+  recorded in `runs/D_regional_clock.rst`.
+- Insertion delay is 55 ps over 3.5 ns at the slow corner.
 - `routing:top_layer` counts the bond pads' own TopMetal2 pins as signal
-  nets above Metal5. It is listed as a tool fault, and `check_floorplan.tcl`
-  checks the signal wires instead.
+  nets above Metal5. It is listed as a tool fault, and
+  `check_floorplan.tcl` checks the routed wires instead (0 of 74,417 nets
+  above Metal5 on run D). Before this landing that check called a method
+  that the database lacks and could not run on a routed database.
 - The chip-select synchronizer is bounded from its pad's core pin, which
   the sign-off does not take as a bound.
-- Mutants: 25 of 30 and 13 of 20 caught. Every survivor is argued in
-  `tb/pending` to change no output.
+- Mutants: 25 of 30 and 13 of 20 caught. Three reviews of the twelve
+  survivors found none that a test the specification supports can catch
+  (reasons in `tb/pending`), and the tool's proofs time out on the six that
+  are equivalent.
+- The trunk's pin-access stubs are 0.20 um wide, half the trunk rule.
 - The power window covers the coarse pass with capture running. The overlap
   cycles, where peak power is drawn, are a small part of it (design review
   S1 and C5).
@@ -125,11 +128,11 @@ It runs `signoff run signoff/teesta_acq.toml --only lock,design,bench,coverage,m
 synthesis and the flow through global placement (failing on an unconstrained
 endpoint or a constraint that matches nothing), `signoff run --early` on the
 placed database, the floorplan and scan check, the scan shift simulation and
-the four-state reset check. On a clean clone it took 21 minutes with eight
-threads.
+the four-state reset check. On a clean clone of commit fc610cc it took
+23 minutes with four threads.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
-grid, place, resize, cts, route, eco, finish, gds), runs the whole sign-off
+grid, place, resize, cts, route, two ECO rounds, finish, gds), runs the whole sign-off
 and then the own checks: scan shift through all four chains, the four-state
 reset check, `clock_check.sh` (insertion delay and spread at every corner
 and mode), `em_check.py` (electromigration at 1.25 times peak from the
