@@ -201,3 +201,32 @@ the trunk once the router has moved it. The third came from the detailed
 router, which moved the wires of nets under the trunk's non-default rule
 round the new routes and left nine of them open. The shift session now
 strips and reroutes every such net.
+
+The third attempt routed with no violation and no antenna violation, and
+its final database was judged on its layout and timing checks
+(``signoff run --only placement, routing, antenna, parasitics, corners,
+slack, clocks, electrical, sdc, constrained, exceptions``, in
+``build/signoff_D_eco1``). Placement, antenna, parasitics, corners,
+clocks, exceptions and sdc pass, and routing misses only the tool's
+top_layer item.
+
+.. table:: Run D before and after the first ECO round, sign-off extraction
+
+   ================================  ==============  ==============
+   Figure                            Before the ECO  After round 1
+   ================================  ==============  ==============
+   Setup, func, slow                 -5.77 ns (289)  -1.80 ns (78)
+   Setup TNS, func, slow             -273 ns         -29.5 ns
+   Recovery, func, slow              met             -0.69 ns (27)
+   Hold, func, fast                  -0.035 ns (15)  -0.23 ns (220)
+   Hold, scan, fast                  -1.55 ns        -0.31 ns (221)
+   Reset bound, scan, slow           -2.13 ns        -4.51 ns
+   Slew over the limit, slow         312 pins        102 pins
+   Capacitance over the limit, slow  153 pins        101 pins
+   ================================  ==============  ==============
+
+Setup improved by 4 ns, but rerouting 2,431 nets afresh moved the hold of
+paths that the sessions had judged on the old wires, and the reset tree of
+the scan bypass came out slower. This is why the flow runs a second round
+on the first round's extraction. The second round was running when this
+was written.

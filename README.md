@@ -40,9 +40,9 @@ The table gives the targets against the latest measured figures.
 |---|---|---|---|
 | Core clock 7.30 ns, slow corner | no negative slack | setup -5.77 ns (289 endpoints), hold -0.08 ns (1 endpoint) | D before ECO, whole sign-off |
 | Same, typical and fast corners | no negative slack | setup -0.34 ns (typical), hold -0.035 ns (fast, 15 endpoints) | D before ECO |
-| Same, after the ECO | | setup -2.87 ns, hold -0.05 ns | C after ECO |
+| Same, after the first ECO round | | setup -1.80 ns (78 endpoints), recovery -0.69 ns, hold -0.23 ns (fast, 220 endpoints) | D after ECO round 1, `--only` timing and layout checks |
 | Scan mode | no negative slack | hold -2.95 ns at the scan inputs, reset bound -2.13 ns | D before ECO |
-| Scan mode, ECO shift session | | hold +0.021 ns, reset bound +0.042 ns (timing before reroute) | C's ECO database |
+| Scan mode, after the first ECO round | | hold -0.31 ns (fast), reset bound -4.51 ns | D after ECO round 1 |
 | Segment interval, two lanes | 9,000 cycles or fewer | 7,079 cycles | bench `workload` |
 | Cells | about 32,000 | 116,238 synthesized (59,986 buffers); sign-off size check passes | A, D |
 | Utilization | 53% | 51% of the 2,050 um core after routing | C |
@@ -66,8 +66,11 @@ The table gives the targets against the latest measured figures.
   distance between their pins (1,678 um of wire for two pins 181 um
   apart), so the repair at global route, which sees the straight wire,
   leaves single-drive gates on 0.4 to 0.6 pF. The ECO now gives its design
-  repair twice the wire RC and runs two rounds; their result on run D is
-  not yet judged by the sign-off.
+  repair twice the wire RC and runs two rounds. After the first round
+  (functional session of commit fc610cc) setup was -1.80 ns, but the
+  fresh reroute of 2,431 nets left hold at -0.23 ns on 220 endpoints and
+  the scan reset bound at -4.51 ns; the second round, which repairs on the
+  first round's extraction, had not finished when this was written.
 - Run D's first ECO stopped twice on the routed database: with 11 nets
   whose wires still ran to pins that the repair had swapped, and with nine
   trunk and regional clock nets that the router left open. Both are fixed
