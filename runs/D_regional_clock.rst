@@ -169,11 +169,16 @@ a GDS with its seal ring and fill, and the whole sign-off ran on it
    slack           setup -6.61 ns                  setup -5.77 ns
    electrical      385 slew, 205 capacitance       312 slew, 153 capacitance
    routing         top_layer (tool)                top_layer (tool)
+   drc             macro-edge Metal1, Cont, well   metal density only (M2.j,
+                   and buried-layer rules, metal   M2Fil.h 16, M3Fil.h 6,
+                   density                         M4Fil.h 2)
    ==============  ==============================  ===========================
 
 Antenna, clocks, ir and lvs were reported as failed in this run only
 because their pending rows, written for run A or C, had nothing left under
-them. The own checks on the same database gave 3 EM items over (107% on one
+them. The verdict was SIGNOFF FAIL, with record failed for want of a
+recorded run. The DRC deck took 7,673 s. Its density windows of 800 um
+that fail lie over the SRAM bands, where the macros block the metal fill. The own checks on the same database gave 3 EM items over (107% on one
 VSS Metal1 rail at the west core edge, against 40 items and 157% on run
 A), 9 trunk stubs at 0.20 um on 5 nets, and a clean floorplan and chain
 check once ``check_floorplan.tcl`` could read routed wires.

@@ -20,11 +20,13 @@ routed database before the ECO (`signoff run -D
 layout=build/runD_noeco/final/teesta_acq`, whose GDS has the pad ring, seal
 ring and fill) passed lock, design, size, structure, bench, crossings,
 equiv, placement, antenna, parasitics, coverage, corners, grid, macros,
-gatesim, power, ir, rtl, lvs, exceptions and sdc. It failed slack,
+gatesim, power, ir, rtl, lvs, goals, exceptions and sdc. It failed slack,
 electrical, routing (a tool fault, see below), constrained and mutants,
-which stand in `tb/pending`. Antenna, clocks, ir and lvs failed in that
-run only because their old pending rows had nothing left under them;
-those rows are removed. DRC was still running when this was written. The
+which stand in `tb/pending`, and drc, where only the metal density rules
+remain. The verdict was SIGNOFF FAIL: antenna, clocks, ir and lvs were
+failed only because their old pending rows had nothing left under them
+(those rows are removed), and record because no run has been recorded in
+`runs/signoff.csv`. The
 ECO of run D is described in `runs/D_regional_clock.rst`, with its own
 figures where it has been judged.
 
@@ -57,7 +59,7 @@ The table gives the targets against the latest measured figures.
 | Global route | no overflow | 0 overflow | D |
 | Router violations, antennas | none | 0 and 0 | D |
 | LVS | clean | passes (run A: six faults at SRAM edges) | D |
-| DRC | clean | run A: Metal1, Cont and well rules at the SRAM edges, metal density windows; run D running | A |
+| DRC | clean | metal density only: M2.j, and 800 um windows over the SRAM bands (M2Fil.h 16, M3Fil.h 6, M4Fil.h 2); the macro-edge rules of run A pass | D before ECO |
 
 ## Open items
 
@@ -77,6 +79,9 @@ The table gives the targets against the latest measured figures.
   in the ECO scripts (commits 62e1858 and aa17eaa); the second rerun is
   recorded in `runs/D_regional_clock.rst`.
 - Insertion delay is 55 ps over 3.5 ns at the slow corner.
+- DRC fails only on metal density: global Metal2 density under 35%, and
+  800 um windows over the SRAM bands, where the macros block the fill.
+  A denser fill of Metal2 to Metal4 in the channels is the next step.
 - `routing:top_layer` counts the bond pads' own TopMetal2 pins as signal
   nets above Metal5. It is listed as a tool fault, and
   `check_floorplan.tcl` checks the routed wires instead (0 of 74,417 nets
