@@ -215,23 +215,32 @@ slack, clocks, electrical, sdc, constrained, exceptions``, in
 clocks, exceptions and sdc pass, and routing misses only the tool's
 top_layer item.
 
-.. table:: Run D before and after the first ECO round, sign-off extraction
+.. table:: Run D before and after each ECO round, sign-off extraction
 
-   ================================  ==============  ==============
-   Figure                            Before the ECO  After round 1
-   ================================  ==============  ==============
-   Setup, func, slow                 -5.77 ns (289)  -1.80 ns (78)
-   Setup TNS, func, slow             -273 ns         -29.5 ns
-   Recovery, func, slow              met             -0.69 ns (27)
-   Hold, func, fast                  -0.035 ns (15)  -0.23 ns (220)
-   Hold, scan, fast                  -1.55 ns        -0.31 ns (221)
-   Reset bound, scan, slow           -2.13 ns        -4.51 ns
-   Slew over the limit, slow         312 pins        102 pins
-   Capacitance over the limit, slow  153 pins        101 pins
-   ================================  ==============  ==============
+   ================================  ==============  ==============  ==============
+   Figure                            Before the ECO  After round 1   After round 2
+   ================================  ==============  ==============  ==============
+   Setup, func, slow                 -5.77 ns (289)  -1.80 ns (78)   -3.75 ns (245)
+   Setup TNS, func, slow             -273 ns         -29.5 ns        -148 ns
+   Recovery, func, slow              met             -0.69 ns (27)   met
+   Hold, func, fast                  -0.035 ns (15)  -0.23 ns (220)  -0.031 ns (3)
+   Hold, scan, fast                  -1.55 ns        -0.31 ns (221)  -0.031 ns (3)
+   Reset bound, scan, slow           -2.13 ns        -4.51 ns        -0.80 ns (111)
+   Slew over the limit, slow         312 pins        102 pins        114 pins
+   Capacitance over the limit, slow  153 pins        101 pins        69 pins
+   Rerouted nets                     -               2,431           2,928
+   ================================  ==============  ==============  ==============
 
-Setup improved by 4 ns, but rerouting 2,431 nets afresh moved the hold of
-paths that the sessions had judged on the old wires, and the reset tree of
-the scan bypass came out slower. This is why the flow runs a second round
-on the first round's extraction. The second round was running when this
-was written.
+Round 2 was judged the same way (``build/signoff_D_eco2``): placement,
+antenna, parasitics, corners, clocks, exceptions and sdc pass, and both
+rounds routed with no violation and no antenna violation. Each round
+repairs what the extraction before it shows, but its fresh global route
+of the whole design moves thousands of nets. Round 1 gained 4 ns of setup
+and lost hold, and round 2 mended hold and the reset bound while setup
+fell back to -3.75 ns (``core.clocks.clear`` to
+``core.engine.feed_bin[0]``). The rounds do not converge this way. Now that
+the change record catches pin swaps, the next step is to route only the
+changed nets again (the incremental global route that the first attempt
+used), and to place the detection logic so that fewer nets cross a macro
+row. The GDS of the ECO rounds was not streamed, and DRC, LVS, IR and the
+own EM check were not run on them.

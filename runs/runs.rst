@@ -49,6 +49,8 @@ the stage does not give.
    D     fc610cc     clock tree -0.63       -0.66       +0.03      -         -    -               D_regional_clock
    D     fc610cc     global rt  -0.89       -33.0       -0.28      0         -    -               D_regional_clock
    D     fc610cc     detail rt  -5.77       -273        -0.08      -         0    -               D_regional_clock
+   D     aa17eaa     ECO 1      -1.80       -29.5       -0.23      -         0    -               D_regional_clock
+   D     aa17eaa     ECO 2      -3.75       -148        -0.03      -         0    -               D_regional_clock
    ====  ==========  =========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
@@ -61,7 +63,8 @@ E6 repeated the repair of R6 without buffer moves (``-skip_buffering``). G6
 is the global route of C6, stopped after the first antenna repair because
 its timing was far from met, so no detailed route was started.
 
-Runs A to D time their routed databases with the sign-off's extraction
+The first ECO round of run D used the functional session of commit
+fc610cc. Runs A to D time their routed databases with the sign-off's extraction
 (``signoff run --only parasitics,slack``); the hold figure there is the
 fast corner's. Run B was stopped during detailed routing.
 

@@ -43,8 +43,9 @@ The table gives the targets against the latest measured figures.
 | Core clock 7.30 ns, slow corner | no negative slack | setup -5.77 ns (289 endpoints), hold -0.08 ns (1 endpoint) | D before ECO, whole sign-off |
 | Same, typical and fast corners | no negative slack | setup -0.34 ns (typical), hold -0.035 ns (fast, 15 endpoints) | D before ECO |
 | Same, after the first ECO round | | setup -1.80 ns (78 endpoints), recovery -0.69 ns, hold -0.23 ns (fast, 220 endpoints) | D after ECO round 1, `--only` timing and layout checks |
+| Same, after the second ECO round (the flow's result) | | setup -3.75 ns (245 endpoints), hold -0.031 ns (fast, 3 endpoints) | D after ECO round 2, `--only` timing and layout checks |
 | Scan mode | no negative slack | hold -2.95 ns at the scan inputs, reset bound -2.13 ns | D before ECO |
-| Scan mode, after the first ECO round | | hold -0.31 ns (fast), reset bound -4.51 ns | D after ECO round 1 |
+| Scan mode, after the second ECO round | | hold -0.031 ns (fast, 3 endpoints), reset bound -0.80 ns (111 endpoints) | D after ECO round 2 |
 | Segment interval, two lanes | 9,000 cycles or fewer | 7,079 cycles | bench `workload` |
 | Cells | about 32,000 | 116,238 synthesized (59,986 buffers); sign-off size check passes | A, D |
 | Utilization | 53% | 51% of the 2,050 um core after routing | C |
@@ -68,16 +69,19 @@ The table gives the targets against the latest measured figures.
   distance between their pins (1,678 um of wire for two pins 181 um
   apart), so the repair at global route, which sees the straight wire,
   leaves single-drive gates on 0.4 to 0.6 pF. The ECO now gives its design
-  repair twice the wire RC and runs two rounds. After the first round
-  (functional session of commit fc610cc) setup was -1.80 ns, but the
-  fresh reroute of 2,431 nets left hold at -0.23 ns on 220 endpoints and
-  the scan reset bound at -4.51 ns; the second round, which repairs on the
-  first round's extraction, had not finished when this was written.
-- Run D's first ECO stopped twice on the routed database: with 11 nets
-  whose wires still ran to pins that the repair had swapped, and with nine
-  trunk and regional clock nets that the router left open. Both are fixed
-  in the ECO scripts (commits 62e1858 and aa17eaa); the second rerun is
-  recorded in `runs/D_regional_clock.rst`.
+  repair twice the wire RC and runs two rounds. Round 1 took setup to
+  -1.80 ns and lost hold (-0.23 ns on 220 endpoints), and round 2 mended
+  hold (-0.031 ns) and brought the scan reset bound to -0.80 ns while
+  setup fell back to -3.75 ns. Each round routes the whole design globally
+  afresh and moves thousands of nets, so the rounds do not converge. Routing
+  only the changed nets again, and placing detection so that fewer nets
+  cross a macro row, are the next steps. The ECO rounds were judged on
+  their timing and layout checks only, with no GDS, DRC, LVS or IR.
+- Run D's first ECO stopped three times on the routed database: on 11
+  nets whose wires still ran to pins that the repair had swapped, on a
+  diode for the held-out trunk, and on nine trunk and regional clock nets
+  that the router left open. Each is fixed in the ECO scripts (commits
+  62e1858 and aa17eaa) and recorded in `runs/D_regional_clock.rst`.
 - Insertion delay is 55 ps over 3.5 ns at the slow corner.
 - DRC fails only on metal density: global Metal2 density under 35%, and
   800 um windows over the SRAM bands, where the macros block the fill.
