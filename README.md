@@ -26,9 +26,10 @@ which stand in `tb/pending`, and drc, where only the metal density rules
 remain. The verdict was SIGNOFF FAIL: antenna, clocks, ir and lvs were
 failed only because their old pending rows had nothing left under them
 (those rows are removed), and record because no run has been recorded in
-`runs/signoff.csv`. The
-ECO of run D is described in `runs/D_regional_clock.rst`, with its own
-figures where it has been judged.
+`runs/signoff.csv`. The two ECO rounds of run D (scripts of commit
+aa17eaa, with the first round's functional session from fc610cc) were
+judged on their timing and layout checks only, and are described in
+`runs/D_regional_clock.rst`.
 
 **RTL freeze** is declared at commit 6c2626f, the last RTL change.
 
