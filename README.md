@@ -141,8 +141,8 @@ It runs `signoff run signoff/teesta_acq.toml --only lock,design,bench,coverage,m
 synthesis and the flow through global placement (failing on an unconstrained
 endpoint or a constraint that matches nothing), `signoff run --early` on the
 placed database, the floorplan and scan check, the scan shift simulation and
-the four-state reset check. On a clean clone of commit fc610cc it took
-23 minutes with four threads.
+the four-state reset check. On a clean clone of commit 7bc0b58 it took
+19 minutes with eight threads.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place, resize, cts, route, two ECO rounds, finish, gds), runs the whole sign-off
