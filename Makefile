@@ -83,7 +83,7 @@ $(STAMPS)/route.sha: flow/scripts/route.tcl scripts/route_detour.tcl
 $(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/fences.tcl flow/settings.tcl
 	$(stamp)
 
-$(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py flow/scripts/density_fill.py
+$(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py flow/scripts/density_fill.py flow/scripts/trunk_stubs.tcl
 	$(stamp)
 
 # -----------------------------------------------------------------------------
@@ -194,9 +194,12 @@ SIGNOFF_OUT := $(BUILD)/signoff/teesta_acq
 
 include flow/views.mk
 
+# RECORD=--record adds the run's figures to runs/signoff.csv
+RECORD ?=
+
 signoff: $(FINAL)/teesta_acq.gds
 	status=0; \
-	$(SIGNOFF) -j $(THREADS) || status=1; \
+	$(SIGNOFF) -j $(THREADS) $(RECORD) || status=1; \
 	$(MAKE) views || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
 	    scripts/scan_shift.sh || status=1; \

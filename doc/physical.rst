@@ -341,9 +341,22 @@ under the non-default rule ``clock_trunk``, at twice the layer's minimum
 width and spacing on Metal1 to Metal5. The router enters a buffer's Metal1
 pin through a Metal2 stub of the layer's default width (0.20 um), since
 its pin access does not take the rule. A stub that lies wholly over the pin
-that it enters is therefore allowed. A narrow stub that reaches beyond its
-pin is a miss of the rule (seven on run E2, each about 2 um long between
-an input pin of 1.18 x 0.33 um and the wide wire). The path is found from the pad of
+that it enters is therefore allowed. Run E2's routed database had seven
+narrow stubs that reach beyond their pins, each 1 to 3 um long between a
+buffer input pin of 1.18 x 0.33 um (or the clock pad's output) and the
+wide wire. The finish stage (``flow/scripts/trunk_stubs.tcl``) draws each
+such stub again along its centre line as a path of the trunk's rule, in
+the net's own routed wire, so that the stub is 0.40 um wide in the
+extraction, the GDS and LVS. The router's rule check (``check_drc``)
+then runs over each widened stub and 2 um round it, and the stage stops
+on any violation within 0.6 um of a widened stub, the widest spacing of
+the layers. A 6 um square patch in place of the path, tried once on run
+E2's final database, broke 18 rules there and stopped the stage. The same
+check found one Metal2 spacing marker between two shapes of
+``clock_trunk_net_4``, 2 um from the nearest stub and present before any
+stub was widened; it is listed, not counted, and the whole DRC judges it.
+``scripts/trunk_check.tcl`` counts a narrow segment as met only when a
+shape of the double width of its own net and layer contains it. The path is found from the pad of
 the port ``clk``, the core outline and the work banks, so it follows the
 floorplan.
 
@@ -514,14 +527,31 @@ corners, so that no repair in one mode can undo the other. Slew and
 capacitance are repaired with both mode pins freed, then setup, then hold.
 The clock trunk is held out of the repair. Every net keeps its extracted
 parasitics until the repair changes it, and a changed net then gets the
-fitted wire RC. The design repair takes twice that RC, because a net that
-crosses a macro row is routed round it.
+fitted wire RC, with the fast corner's capacitance scaled by 0.786 as in
+every other stage. The design repair takes twice that RC, because a net
+that crosses a macro row is routed round it.
+
+A changed net is timed as a straight wire, while a net whose cells stand
+on both sides of a macro row beside the column is routed round the row.
+Run E2's rounds resized the gate that drove such a net, counted the path
+as met on the estimate, and the extraction found the detour again (-0.32
+and -0.39 ns on the same six endpoints). Before anything is estimated,
+every net on a setup path within 0.20 ns of failing that is routed over
+twice its pin box and over 300 um gets a ``sg13g2_buf_8`` beside its
+driver, chosen on the extracted wire, unless a buffer or inverter of size
+8 or 16 already drives it. The short net to the new buffer then carries
+the gate, and the buffer drives the detour. A round is still judged by
+the extraction that follows it, since the estimate of the new long net
+is a straight wire too.
 
 In shift every clock mux selects ``clk``, so the scan inputs meet a clock
 tree that the functional mode never times against them. The hold repair
 does not buffer the nets that the input pads drive, so each chain's first
 scan pin gets ``sg13g2_dlygate4sd3_1`` cells in front of it until its hold
-is met.
+slack reaches 0.15 ns. That margin is wider than the 0.02 ns of the other
+hold endpoints because run E2's second round estimated 0.135 ns at
+``scan_in[1]`` where the extraction found -0.042 ns, and the shift paths'
+setup is timed at the 40 ns test clock.
 
 Only new and resized cells are legalized. A cell counts as changed when its
 place, its master or the net on any of its pins differs from the record

@@ -66,6 +66,23 @@ proc pin_under {net shape} {
 }
 set stubs 0
 
+# The finish stage widens every other stub by a patch of the double width
+# on the stub's layer, which is part of the net's wire (trunk_stubs.tcl).
+# A narrow segment that lies wholly inside such a shape of its own net is
+# reported and not counted.
+proc wide_cover {shapes shape required} {
+    set layer [[$shape getTechLayer] getName]
+    foreach entry $shapes {
+        lassign $entry other_layer x1 y1 x2 y2
+        if {$other_layer eq $layer && min($x2 - $x1, $y2 - $y1) >= [dict get $required $layer] &&
+            [$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+set patched 0
+
 # Each wire segment is read back as a shape, so the widths are those of the
 # routed geometry, not of the rule
 foreach net $trunk_nets {
@@ -87,6 +104,16 @@ foreach net $trunk_nets {
     set paths    [odb::dbWirePathItr]
     set path     [odb::dbWirePath]
     set item     [odb::dbWirePathShape]
+    set shapes   {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {![$shape isVia]} {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
     set segments 0
     set narrowest ""
     $paths begin $wire
@@ -113,6 +140,9 @@ foreach net $trunk_nets {
                 if {$pin ne ""} {
                     puts "pin   $where, the access stub over $pin"
                     incr stubs
+                } elseif {[wide_cover $shapes $shape $required]} {
+                    puts "wide  $where, inside a patch of the double width"
+                    incr patched
                 } else {
                     miss "$where, below [format %.3f [expr {[dict get $required $layer] / double($dbu)}]] um"
                 }
@@ -136,4 +166,4 @@ if {$misses > 0} {
     puts "TRUNK CHECK FAIL: $misses misses on [llength $trunk_nets] trunk nets"
     exit 1
 }
-puts "TRUNK CHECK PASS: [llength $trunk_nets] trunk nets, $stubs pin-access stubs over their pins"
+puts "TRUNK CHECK PASS: [llength $trunk_nets] trunk nets, $stubs pin-access stubs over their pins, $patched inside patches"

@@ -8,6 +8,29 @@ source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/../settings.tcl
 
 # -----------------------------------------------------------------------------
+# Settings of this stage alone
+# -----------------------------------------------------------------------------
+
+# These stand here and not in settings.tcl, whose content every stage from
+# the floorplan on depends on.
+
+# The chains' first scan pins are timed at the 40 ns test clock, so their
+# delay cells cost nothing that binds. Run E2's second round estimated
+# 0.135 ns of hold at scan_in[1] where the extraction found -0.042 ns, so
+# they take a wider margin than the other hold endpoints (ns).
+set eco_scan_hold_margin 0.15
+
+# A net on a setup path within eco_detour_slack ns of failing, routed over
+# eco_detour_ratio times its pin box and longer than eco_detour_length um,
+# gets an eco_detour_buffer beside its driver, unless that driver is one of
+# eco_detour_strong
+set eco_detour_slack  0.20
+set eco_detour_ratio  2.0
+set eco_detour_length 300.0
+set eco_detour_buffer sg13g2_buf_8
+set eco_detour_strong {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+
+# -----------------------------------------------------------------------------
 # Libraries and modes
 # -----------------------------------------------------------------------------
 
@@ -61,15 +84,26 @@ sta::set_cmd_scene [sta::find_scene scan_slow]
 set_propagated_clock [all_clocks]
 sta::set_cmd_scene [sta::find_scene slow]
 
-# Layer RC fitted to the sign-off extraction, as in every other stage
+# Layer RC fitted to the sign-off extraction, as in every other stage, with
+# the fast corner's capacitance scaled as in setup.tcl. Run E2's rounds set
+# the slow values at every scene, which overstated the wire of a changed
+# net at the fast corner and so its hold delay.
 source $platform/setRC.tcl
+set fast_capacitance_scale 0.786
+set scenes {slow fast scan_slow scan_fast}
+proc scene_scale {scene} {
+    return [expr {[string match *fast $scene] ? $::fast_capacitance_scale : 1.0}]
+}
 foreach {layer resistance capacitance} {
     Metal2 4.38E-04 1.40E-04
     Metal3 4.42E-04 1.94E-04
     Metal4 4.35E-04 1.64E-04
     Metal5 4.40E-04 2.07E-04
 } {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    foreach scene $scenes {
+        set_layer_rc -corner $scene -layer $layer -resistance $resistance \
+            -capacitance [expr {$capacitance * [scene_scale $scene]}]
+    }
 }
 foreach via {Via1 Via2 Via3 Via4} {
     set_layer_rc -via $via -resistance 2.0E-02
@@ -112,6 +146,73 @@ set_dont_touch [get_nets clock_trunk_net_*]
 # nets that the repair touches get new guides
 global_route -start_incremental
 
+# -----------------------------------------------------------------------------
+# Drivers of detoured nets
+# -----------------------------------------------------------------------------
+
+# A net whose cells stand on both sides of a macro row beside the column is
+# routed round the row through the column. On run E2, _118341_, a
+# sg13g2_nand2_2, drove 688 um of wire to a load 187 um away, 0.62 ns of the
+# worst path. The repair times every net that it touches as a straight
+# wire, so it upsized such a gate, counted the path as met, and the
+# extraction found the detour again (-0.32 ns, then -0.39 ns). Each such net
+# on a setup path close to failing therefore gets a strong buffer beside its
+# driver first, chosen on the extracted wire, before any net is estimated.
+source [file dirname [info script]]/../../scripts/route_detour.tcl
+
+proc buffer_detoured_drivers {block} {
+    global eco_detour_slack eco_detour_ratio eco_detour_length eco_detour_buffer eco_detour_strong
+    set dbu [$block getDbUnitsPerMicron]
+    set done [dict create]
+    set count 0
+    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max $eco_detour_slack]
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $done [$net getName]] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            dict set done [$net getName] 1
+            set driver [$iterm getInst]
+            if {[[$driver getMaster] getName] in $eco_detour_strong || [$driver isBlock]} {
+                continue
+            }
+            set pin_box [half_perimeter $net]
+            set length  [length_sum [wire_lengths [$net getWire]]]
+            if {$pin_box <= 0 || $length < $eco_detour_length * $dbu
+                || $length < $eco_detour_ratio * $pin_box} {
+                continue
+            }
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load getIoType] eq "INPUT"} {
+                    lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                }
+            }
+            if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell $eco_detour_buffer -net [get_full_name [get_nets [$net getName]]] \
+                -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name detour_buffer_$count -net_name detour_buffer_${count}_net
+            puts [format "Detour: %s drives %.0f um routed, pin box %.0f um, slack %.3f ns: detour_buffer_%d" \
+                      [$net getName] [expr {$length / double($dbu)}] [expr {$pin_box / double($dbu)}] \
+                      [get_property $end slack] $count]
+            incr count
+        }
+    }
+    return $count
+}
+
+puts "ECO: [buffer_detoured_drivers $block] detoured nets get a buffer at their driver"
+
 # Constant nets under case analysis are skipped by the design repair, so
 # both mode pins are freed in both modes while it runs, and the reset
 # bypass and the pins' own nets get repaired as well
@@ -139,9 +240,15 @@ foreach scene {slow scan_slow} {
 # shift mode's reset bound on run E2 where the extraction met it.
 set wire_resistance  4.4E-04
 set wire_capacitance 1.79E-04
-set_wire_rc -signal -resistance [expr {2 * $wire_resistance}] -capacitance [expr {2 * $wire_capacitance}]
+proc set_signal_wire_rc {factor} {
+    foreach scene $::scenes {
+        set_wire_rc -corner $scene -signal -resistance [expr {$factor * $::wire_resistance}] \
+            -capacitance [expr {$factor * $::wire_capacitance * [scene_scale $scene]}]
+    }
+}
+set_signal_wire_rc 2
 repair_design
-set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+set_signal_wire_rc 1
 estimate_nets [changed_nets $block $record]
 
 foreach {scene port value} $case_values {
@@ -194,7 +301,7 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
         }
         for {set step 0} {$step < 16} {incr step} {
             set slack [get_property [find_timing_paths -to $pin -path_delay min] slack]
-            if {$slack >= $eco_hold_margin} {
+            if {$slack >= $eco_scan_hold_margin} {
                 break
             }
             insert_buffer -buffer_cell $delay_master -net [get_full_name [get_nets -of_objects $pin]] \

@@ -63,6 +63,15 @@ global_connect
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Clock trunk stubs
+# -----------------------------------------------------------------------------
+
+# Every pin-access stub of the trunk that lies outside its pin is widened to
+# the trunk's double width (trunk_stubs.tcl); trunk_check.tcl judges it
+source [file dirname [info script]]/trunk_stubs.tcl
+puts "Trunk stubs widened: [widen_trunk_stubs [ord::get_db_block] clock_trunk $::env(OUT_DIR)/trunk_stubs_drc]"
+
+# -----------------------------------------------------------------------------
 # Net names
 # -----------------------------------------------------------------------------
 
