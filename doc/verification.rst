@@ -88,7 +88,12 @@ weaker than a simulation of the RTL text.
 
 The layout checks below run after the whole sign-off in ``make signoff``.
 Each was seen to fail on a bad copy of its input (a disconnected SRAM clock
-pin, a cut line in a current file, a trunk net without its rule).
+pin, a cut line in a current file, a trunk net without its rule; the trunk
+check also failed run E2's final database, whose seven pin-access stubs
+were not yet widened). The finish stage's own check of the widened trunk
+stubs (the router's ``check_drc`` round each stub) stopped the stage on
+run E2's final database when a 6 um square patch took the place of each
+widened stub (18 violations).
 
 .. table:: Layout checks
 
@@ -105,7 +110,9 @@ pin, a cut line in a current file, a trunk net without its rule).
                           LEF's DC limit
    ``trunk_check.tcl``    every trunk net carries the ``clock_trunk`` rule and
                           each wire on Metal1 to Metal5 is twice the minimum
-                          width
+                          width, or is a pin-access stub wholly over its pin,
+                          or lies inside a double-width shape of its own net
+                          and layer
    ``check_floorplan``    utilization without fill, keep-outs, pin faces,
                           orientation and signal layers of the final database
    =====================  ======================================================

@@ -86,3 +86,51 @@ worst setup path after round 2 starts at the same register,
 ``core.engine.lane1.b_in[16]``, and ends at ``data_re_sin[2][17]``.
 Clock insertion of ``clk`` at the slow corner is 2.642 ns (mean over the
 registers) and clock-pin slew 68.5 ps at typical.
+
+4. Whole sign-off
+=================
+
+``make signoff THREADS=8 RECORD=--record`` then built the final database
+(the finish stage widened 170 TopMetal straps to 6.0 um and the trunk's
+seven pin-access stubs to 0.40 um), the GDS with the Metal2 to Metal5 fill,
+and ran the whole sign-off on it (2 hours 2 minutes, most of it DRC),
+recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL teesta_acq (not signed off): 26 passed; failed: drc;
+     open: mutants, routing; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        39 of 39    setup +0.001629 ns, hold +0.007501 ns
+   PASS  electrical   19 of 19
+   PASS  lvs          26 of 26
+   PASS  ir           2 of 2      VDD 1.1487 %, VSS 0.8875 % (at most 1.6)
+   PASS  power        5 of 5      183.5 mW over 224,697 to 225,157 ns
+   FAIL  drc          3 of 4      rule/TM2.b: 4 of 'Min. TopMetal2 space or notch: 2.0 um'
+                                  at (360.08, 456.15), (360.08, 1061.05), (2394.64, 456.15)
+                                  and 1 more
+   OPEN  routing      5 of 6      top_layer (the tool row)
+   OPEN  mutants      0 of 2      83.3 %, 65 %
+
+Every metal density rule passed, so the fill closes the windows that failed
+on run E2. Each TM2.b marker is an edge pair 0.985 um apart at y = 455.655
+and 456.64 um (and 1,060.655 and 1,061.44 um) over the VSS ring on the west
+and east sides. The finish stage had widened every horizontal TopMetal2
+stripe narrower than 6.0 um, among them the stripes from the VSS pads to
+the ring (3.33 um, from the grid stage's pad connection), so the stripe at
+449.655 to 455.655 um came 0.985 um from the first core strap of VSS at
+456.64 um over the ring. The finish stage now widens only straps that lie
+inside the outer edge of the core ring (106 straps; 64 pad stripes keep
+their width); its DRC and IR are judged by the next whole sign-off.
+
+The own checks of ``make signoff`` on the same database all passed:
+
+.. code-block:: text
+
+   SCAN PASS: 4 chains, 3438 shift cycles at 25 MHz
+   XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
+   CLOCK func slow insertion 2.713 ns spread 0.208 ns        (3.5 ns, 0.6 ns)
+   CLOCK scan slow insertion 3.147 ns spread 0.642 ns        (figures only)
+   EM CHECK PASS: 2 supply nets    worst Metal1 57.7 %, TopVia2 39.4 % of half the limit
+   TRUNK CHECK PASS: 5 trunk nets, 0 pin-access stubs over their pins, 7 inside patches
+   FLOORPLAN CHECK PASSED          51.9 %, 0 of 72,492 routed nets above Metal5
+   VIEWS CHECK PASS: 44 signals and 4 supplies agree in every view

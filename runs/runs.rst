@@ -59,6 +59,9 @@ the stage does not give.
    E2    f2b0517     detail rt  -0.41       -1.60       -0.04      -         0    51.8% of 2,015  E_column_floorplan
    E2    f26daab     ECO 1      -0.32       -1.10       -0.03      -         0    -               E_column_floorplan
    E2    f26daab     ECO 2      -0.39       -1.52       -0.04      -         0    51.9% of 2,015  E_column_floorplan
+   E3    2bdb115     ECO 1      +0.003      0.0         -0.0001    -         0    -               E3_detour_eco
+   E3    2bdb115     ECO 2      +0.003      0.0         +0.006     -         0    -               E3_detour_eco
+   E3    2bdb115     final      +0.002      0.0         +0.008     -         -    -               E3_detour_eco
    ====  ==========  =========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
@@ -75,6 +78,10 @@ The first ECO round of run D used the functional session of commit
 fc610cc. Runs A to D time their routed databases with the sign-off's extraction
 (``signoff run --only parasitics,slack``); the hold figure there is the
 fast corner's. Run B was stopped during detailed routing.
+
+Run E3 starts from run E2's routed database (the flow of commit f2b0517 up
+to detailed routing) and runs the ECO and finish stages of commit 2bdb115.
+Its hold column gives the worst hold of both modes at every corner.
 
 T6 is run P6 again with timing-driven global placement, from the same
 floorplan, scan and power grid database. Its placement script became the

@@ -15,9 +15,36 @@ source [file dirname [info script]]/../settings.tcl
 # the core's centre. The straps are widened here on the routed database.
 # No signal uses these layers, and their vias to the layers below stay as
 # the grid stage made them, so no routed wire changes.
+#
+# Only the straps inside the outer edge of the core ring are widened. The
+# stripes from the supply pads to the ring keep the pad pin's width
+# (3.33 um): widened to 6.0 um on run E3, each came 0.985 um from the first
+# TopMetal2 strap of its net over the ring, four markers of TM2.b (2.0 um
+# space or notch) in the whole sign-off.
 set strap_width 6.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set widened 0
+set ring {}
+foreach supply {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] eq "RING"} {
+                if {$ring eq {}} {
+                    set ring [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                } else {
+                    lassign $ring rx0 ry0 rx1 ry1
+                    set ring [list [expr {min($rx0, [$box xMin])}] [expr {min($ry0, [$box yMin])}] \
+                                   [expr {max($rx1, [$box xMax])}] [expr {max($ry1, [$box yMax])}]]
+                }
+            }
+        }
+    }
+}
+if {$ring eq {}} {
+    error "the supply nets have no core ring"
+}
+lassign $ring ring_x0 ring_y0 ring_x1 ring_y1
+set kept 0
 foreach supply {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $supply] getSWires] {
         foreach box [$swire getWires] {
@@ -29,6 +56,11 @@ foreach supply {VDD VSS} {
             set horizontal [expr {$layer eq "TopMetal2" && [$box getDY] < [$box getDX]}]
             set narrow     [expr {min([$box getDX], [$box getDY]) < round($strap_width * $dbu)}]
             if {!($vertical || $horizontal) || !$narrow} {
+                continue
+            }
+            if {[$box xMin] < $ring_x0 || [$box yMin] < $ring_y0 ||
+                [$box xMax] > $ring_x1 || [$box yMax] > $ring_y1} {
+                incr kept
                 continue
             }
             set x0 [$box xMin]
@@ -52,7 +84,7 @@ foreach supply {VDD VSS} {
         }
     }
 }
-puts "Top straps widened to $strap_width um: $widened"
+puts "Top straps widened to $strap_width um: $widened; pad stripes outside the ring kept: $kept"
 
 # -----------------------------------------------------------------------------
 # Fill cells

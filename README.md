@@ -8,134 +8,119 @@ port, correlates them over an 8 by 256 delay-Doppler grid with a two-lane
 radix-2 transform engine, zooms in on the peak, and reports delay, Doppler
 and complex gain to the host over SPI.
 
-![Routed layout, run E2 before its ECO](runs/teesta_acq_routed.png)
+![Routed layout, run E3 final database](runs/teesta_acq_routed.png)
 
 ## Status
 
-The design is **not signed off**. Run E is the whole flow from synthesis on
-the locked outline (2,015 um core, 2,755 um die) with a new floorplan: the
-SRAMs stand on the core's west and east edges, a logic column runs the full
-height of the core between them, and detection is fenced into its own
-channel. The layer RC that the flow uses before routing is fitted to the
-sign-off's extraction. Run E2 is that flow with the scripts of commit
-f2b0517 (the Metal1 rails stop at the core edge), routed with no router
-violation and no antenna violation. Its record is
-`runs/E_column_floorplan.rst`.
+The design is **not signed off**: the whole sign-off of the final database
+ends in FAIL on four TopMetal2 spacing markers that the finish stage's strap widening made, and every other check passes or stands on the pending list. Run E3 is run E2's routed database (the whole flow from
+synthesis on the locked outline, 2,015 um core and 2,755 um die, with the
+macros on the core's west and east edges and a logic column between them)
+taken through the ECO and finish stages of commit 2bdb115 by `make signoff
+RECORD=--record` with eight threads. The ECO now puts a strong buffer beside
+the driver of each net that is routed round a macro row on a path close to
+failing, before it estimates anything, and the finish stage widens the
+clock trunk's pin-access stubs to the trunk's double width. Records:
+`runs/E3_detour_eco.rst` (this run) and `runs/E_column_floorplan.rst` (the
+floorplan and run E2).
 
-**Whole sign-off of run E2 before its ECO** (`signoff run -D
-layout=build/runE2_noeco/final/teesta_acq --record`, whose GDS has the pad
-ring, seal ring and the fill of commit f2b0517): FAIL, since ir failed with no pending row. It passed
-lock, design, size, structure, bench, crossings, placement, coverage,
-antenna, equiv, parasitics, corners, grid, constrained, clocks, exceptions,
-sdc, macros, gatesim, power, rtl and lvs. Slack, electrical and routing
-(the tool row) are open under `tb/pending`, mutants stay open, and ir
-failed: at the peak-power window VDD dropped 1.614% against 1.6% with the
-grid stage's 2.2 um straps. Its drc check failed only the metal density
-windows of 800 um (M2Fil.h 11, M3Fil.h 7, M4Fil.h 7) on that GDS, which
-has the old fill, and every other rule passed. The run was recorded in
-`runs/signoff.csv` (SIGNOFF FAIL, 23 checks passed).
-
-**After the ECO** (commit f26daab, two rounds, each rerouting only the
-nets that it changed) and the finish stage that widens the straps to
-6.0 um, the final database was judged by `signoff run --only` on the timing
-and layout checks and on power and ir, and by the own checks: setup
--0.392 ns on the same six endpoints, scan-input hold -0.042 ns on one,
-electrical passes, VDD drop 1.15% and VSS 0.89%, electromigration passes,
-insertion delay 2.717 ns with 0.208 ns spread, the floorplan check passes
-(51.9%, 0 of 72,474 nets above Metal5), and the trunk check fails on seven
-pin-access stubs. No GDS, DRC or LVS was run on the database after the
-ECO, and the new Metal2 to Metal5 fill was checked with the kit's density
-deck on run D's GDS (every density rule passed, M2.j 34.4% to 40.8%) and
-on run E2's GDS before the ECO (no marker).
+**Whole sign-off of run E3's final database** (`signoff run
+signoff/teesta_acq.toml -j 8 --record`, in `make signoff`, on commit
+304caa2; its figures are in `runs/signoff.csv`): SIGNOFF FAIL, 26 checks passed,
+among them slack, electrical, clocks, power, ir, lvs, antenna, gatesim and
+equiv. Open under `tb/pending`: mutants (blocked, see below) and routing (the
+`tool:` row). Failed: drc, on four markers of TM2.b (TopMetal2 space or
+notch 2.0 um) only, each where a stripe from a supply pad to the core ring,
+widened by the finish stage from 3.33 to 6.0 um, came 0.985 um from the
+first TopMetal2 strap of its own net over the ring. The metal density rules
+that failed on run E2 pass with the Metal2 to Metal5 fill. The finish stage
+in this commit widens only the straps inside the ring's outer edge and
+leaves the pad stripes at the pad pin's width; no whole sign-off has judged
+that change at this commit, so its DRC and its IR drop are not yet
+measured.
 
 **RTL freeze** is declared at commit 6c2626f, the last RTL change.
 
-The table gives the targets against the latest measured figures.
+The table gives the targets against the measured figures. "E3 sign-off"
+is the whole sign-off run above; "E3 final" is the same database judged by
+the own scripts that `make signoff` runs after it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 7.30 ns, slow corner | no negative slack | setup -0.405 ns (6 endpoints, -1.6 ns in all); run D: -5.77 ns on 289 | E2 routed, sign-off extraction (`--only` timing checks) |
-| Hold, every corner | no negative slack | -0.044 ns at fast (68 endpoints), -0.018 ns at slow (2) | E2 routed |
-| Scan mode | no negative slack | hold -2.06 ns at the scan inputs (38 endpoints at slow); the reset bypass meets its 7.30 ns bound (setup +0.76 ns) | E2 routed |
-| Timing after the ECO | no negative slack | setup -0.392 ns (the same 6 endpoints, -1.52 ns in all), func hold met at every corner, scan-input hold -0.042 ns (1 endpoint); slew, capacitance and fanout met. After round 1: setup -0.322 ns, scan-input hold -0.029 ns, slew over on 2 SRAM data pins | E2 after two ECO rounds, `--only` timing checks |
+| Core clock 7.30 ns, every corner, func | no negative slack | setup +0.002 ns at slow (worst `core.engine.lane1.b_in[16]` to `multiply.data_re_sin[2][17]`), +2.73 ns typical, +3.33 ns fast; run E2 after its ECO: -0.392 ns on 6 endpoints | E3 sign-off |
+| Hold, every corner and mode | no negative slack | func: +0.042 ns slow, +0.033 ns typical, +0.0075 ns fast; scan: +0.198, +0.095, +0.020 ns | E3 sign-off |
+| Scan mode | no negative slack | setup +4.13 ns at slow; the reset in test mode meets its recovery check by +0.85 ns; scan-input hold met at every corner (run E2 after its ECO: -0.042 ns) | E3 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | all met (19 of 19 items) | E3 sign-off |
+| ECO | converges, never worse | round 1: setup -0.405 to +0.003 ns, 8 detoured nets buffered, 236 nets rerouted; round 2: 2 slew pins and 1 hold endpoint mended, 22 nets rerouted; 0 router and 0 antenna violations | E3, `runs/E3_detour_eco.rst` |
 | Global route, after repair | no overflow, setup nearly met | 0 overflow, setup -0.36 ns, hold +0.03 ns; 56 nets over twice their pin box (run D: 417) | E1 |
 | Segment interval, two lanes | 9,000 cycles or fewer | 7,079 cycles | bench `workload` |
-| Cells | about 64,000 planned (the specification, section 9, corrects the first estimate of 32,000); at most 96,000 synthesized (1.5 x the locked 64,000) | 64,226 after scan insertion, 75,803 cells and macros placed on the final database with repair, tree and diodes; the size check passes | E2 |
-| Utilization | 53% on the 2,015 um core | 51.9% | E2 final, `check_floorplan.tcl` |
-| Die outline | 7.56 to 7.62 mm2 | 2,755 um square, 7.59 mm2 | E2 |
-| Bench, gate-level simulation, equivalence, RTL match | pass | all pass | E2 whole sign-off |
-| Coverage | 90% lines and branches | 99.15% lines, 98.64% branches | E2 whole sign-off |
-| Mutants | 85% all, 70% control | 83% (25 of 30), 65% (13 of 20) | E2 whole sign-off |
-| Crossings, structure, constrained | pass | pass (chip-select bound 16 + 7.30 = 23.30 ns from its port) | E2 whole sign-off |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 2.717 ns from the pad pin, 0.208 ns spread (run D: 3.555, 0.436); in scan 3.152 ns and 0.643 ns, figures only | E2 final, `clock_check.sh` |
-| Clock-pin slew at typical | 150 ps | passes | E2 whole sign-off |
-| Peak power | both lanes, product and grid update with capture | 183.5 mW over the overlap window | E2 final |
-| Static IR drop at peak | 1.6% | VDD 1.15%, VSS 0.89% with the finish stage's 6.0 um straps; 1.614% with the grid stage's 2.2 um straps | E2 final (`--only power,ir`); E2 whole sign-off |
-| Electromigration | half the LEF limit at 1.25 x peak | passes, every segment and via of both nets, worst 0.58 of the limit on Metal1 (run D at the same window: 2,674 Metal1 segments, worst 1.80) | E2 final, `em_check.py` |
-| Router violations, antennas | none | 0 and 0 | E2 |
-| LVS | clean | passes | E2 whole sign-off |
-| DRC | clean | only density windows under 25% with the old fill (M2Fil.h 11, M3Fil.h 7, M4Fil.h 7), every other rule passes; with the Metal2 to Metal5 fill the kit's density deck gives no marker | E2 whole sign-off; E2 and D, kit's density deck on the new fill |
-| Trunk at double width | every segment | seven 0.20 um pin-access stubs of about 2 um, outside the pins they enter | E2 final, `trunk_check.tcl` |
+| Cells | about 64,000 planned (specification, section 9); at most 96,000 synthesized (1.5 x the locked 64,000) | 64,226 after scan insertion; 76,034 cells and macros on the final database without fill; the size check passes | E3 sign-off, E3 final |
+| Utilization | 53% on the 2,015 um core | 51.9% | E3 final, `check_floorplan.tcl` |
+| Die outline | 7.56 to 7.62 mm2 | 2,755 um square, 7.59 mm2 | E3 sign-off |
+| Bench, gate-level simulation, equivalence, RTL match | pass | all pass | E3 sign-off |
+| Coverage | 90% lines and branches | 99.15% lines, 98.64% branches | E3 sign-off |
+| Mutants | 85% all, 70% control | 83% (25 of 30), 65% (13 of 20) | E3 sign-off |
+| Crossings, structure, constrained, exceptions, sdc | pass | pass (chip-select bound 16 + 7.30 = 23.30 ns from its port) | E3 sign-off |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 2.713 ns from the pad pin, 0.208 ns spread at slow in func (run D: 3.555, 0.436); in scan 3.147 ns and 0.642 ns, figures only | E3 final, `clock_check.sh` |
+| Clock-pin slew at typical | 150 ps | 68.5 ps | E3 sign-off |
+| Peak power | both lanes, product and grid update with capture | 183.5 mW (9.1 mW in the pads) over the overlap window (224,697 to 225,157 ns) | E3 sign-off |
+| Static IR drop at peak | 1.6% | VDD 1.15%, VSS 0.89% | E3 sign-off |
+| Electromigration | half the LEF limit at 1.25 x peak | passes on both nets at 1.25 x 174.5 mW; worst 57.7% of the limit on a Metal1 rail, 39.4% on a TopVia2 | E3 final, `em_check.py` |
+| Router violations, antennas | none | 0 and 0 | E3 |
+| LVS | clean | passes (26 of 26 items) | E3 sign-off |
+| DRC | clean | fails 4 markers of TM2.b at the pad stripes widened by the finish stage (fixed in the flow, not yet judged); every other rule passes, density included | E3 sign-off |
+| Trunk at double width | every segment | passes: 7 pin-access stubs widened to 0.40 um by the finish stage, none left narrow | E3 final, `trunk_check.tcl` |
+| Scan shift | four chains | passes, 3,438 shift cycles at 25 MHz on the final netlist | E3 final, `scan_shift.sh` |
+| Hand-off views | six views that agree | `make views` passes its check: 44 signals and 4 supplies agree in every view | E3 final |
 
 ## Open items
 
-- Timing. Six setup endpoints in the engine's multipliers miss by
-  0.392 ns after two ECO rounds (0.405 ns before the ECO, 0.322 ns after
-  round 1), and one scan input misses hold by 0.042 ns at the fast corner.
-  The worst path has two two-input gates driving about 700 um of wire round
-  a macro row. When the ECO resizes such a gate it times the net as a
-  straight wire, so the path looks met until the reroute brings the detour
-  back. Keeping the extracted parasitics of nets whose driver is only
-  resized is the next step (`runs/E_column_floorplan.rst`).
+- DRC on the corrected straps. The whole sign-off of run E3 failed four
+  TM2.b markers made by widening the supply pads' stripes to the ring. The
+  finish stage now keeps those stripes at 3.33 um; the GDS, DRC, IR and
+  electromigration of that change have not been judged by a whole sign-off
+  at this commit.
+- Setup margin. Setup at the slow corner in func is met by 1.6 ps on the
+  final database (3.3 ps before the finish stage). A change to the final
+  database that lengthens `core.engine.lane1.b_in[16]` to
+  `multiply.data_re_sin[2][17]` can turn it negative.
 - The ECO's guard against a worse round works on its own estimate, which
-  can disagree with the extraction in both directions. On run E2 the second
-  round passed the guard and came out worse on setup. On run D's database
-  one version passed the guard while the extraction put the shift-mode
-  reset bound at -2.58 ns, against -2.13 ns before (trials of the script, not a
-  flow run). A round takes 70 to 75 minutes with four threads on run D's
-  database, most of it in three detailed-route passes.
+  can disagree with the extraction in both directions. A net that the
+  repair changes is timed as a straight wire, and the detour buffers of
+  run E3 are chosen on the extraction only for nets routed over twice their
+  pin box; a round is judged by the extraction that follows it.
 - Before each legalization, an unfenced cell that stands over a macro and
   has no fenced neighbour is moved to the column's centre line. In an ECO
   trial on run D's database this moved a setup buffer on an SRAM output far
-  from its pin (330 fF against 64 fF). On run E2's ECO rounds no cell was
-  moved that way, but the rule is not yet limited to placement.
-- Scan-mode clock spread is 0.643 ns (figures only). In shift the SPI and
+  from its pin (330 fF against 64 fF). On run E2's and E3's ECO rounds no
+  cell was moved that way, but the rule is not yet limited to placement.
+- Scan-mode clock spread is 0.642 ns (figures only). In shift the SPI and
   sample trees take `clk` through their clock muxes and are not balanced
-  against the core tree; the latest sink is an SPI register at 3.449 ns,
-  the earliest an SRAM clock pin at 2.509 ns.
+  against the core tree.
 - Detours. 56 nets still route at more than twice their pin box after the
-  repair at global route (worst 4.36), 6 of them on the 100 worst setup
-  paths. They belong to the engine, whose cells stand on both sides of the
-  spectrum and work-bank rows (design review, F2).
+  repair at global route (worst 4.36). They belong to the engine, whose
+  cells stand on both sides of the east and west macro rows (design review,
+  F2). The ECO buffers those on near-failing paths (11 on run E3); the
+  placement does not prevent them.
 - Only detection is fenced. The placer handles a fence only as its
   bounding box and counts every placement blockage against every fence, and
   the legalizer takes every site in a fence as valid, so the engine's
   three-part region and the blockage keep-outs could not be used
   (physical design, sections 1.4 and 1.5).
-- DRC. The whole sign-off ran on a GDS with the old fill, whose density
-  deck failed 25 windows of 800 um. The Metal2 to Metal5 fill of commit
-  a19c543 passed every density rule on run D's and run E2's GDS (the kit's
-  density deck alone), but no whole DRC has judged a GDS with it, and the
-  sign-off's extraction does not see the fill.
-- The top straps are widened in the finish stage, after routing. The whole
-  sign-off ran on run E2's database before that stage's strap widths were
-  committed, and failed VDD drop by 0.014 points there; IR and
-  electromigration were run again on the widened grid (`--only power,ir`
-  and `em_check.py`), with no new DRC or LVS run.
-- The trunk keeps seven 0.20 um pin-access stubs on Metal2 outside the pin
-  that they enter (physical design, section 7.1).
+- The router's rule check reports one Metal2 spacing marker between two
+  overlapping shapes of `clock_trunk_net_4` (a jog, 2 um from the nearest
+  widened stub); the kit's deck in the whole sign-off found no marker there.
 - Mutants: 25 of 30 and 13 of 20 caught. The survivors that change memory
   enables and the product's clock gate are caught by the own enable check
   (`make enable_check`, which reaches inside the design), but not by the
   bench, which the sign-off keeps outside the design. The other nine leave
   every output unchanged (reasons in `tb/pending`).
 - `routing:top_layer` counts the bond pads' own TopMetal2 pins as signal
-  nets above Metal5. It is listed as a tool fault, and
-  `check_floorplan.tcl` checks the routed wires instead (0 of 72,279 nets
-  above Metal5 on run E2).
-- The hand-off views (`make views`) and `doc/integration.rst` were built
-  and checked on run D's database; the final run's figures in the
-  integration notes are still placeholders.
+  nets above Metal5. It is listed as a tool fault (tried again on run E3
+  with signoff 1.6d), and `check_floorplan.tcl` checks the routed wires
+  instead (0 of 72,492 nets above Metal5 on run E3).
+- Release 1.0 (issue 10) is not made: no clean-clone `make signoff` has run
+  from synthesis, and the sign-off is not at PASS.
 - The chip is one flat level, so there is no flat timing across a hierarchy
   to check.
 
@@ -173,10 +158,9 @@ synthesis and the flow through global placement (failing on an unconstrained
 endpoint or a constraint that matches nothing), `signoff run --early` on the
 placed database, the floorplan and scan check, the scan shift simulation,
 the four-state reset check and the SRAM enable and clock gate check.
-On a clean clone of commit c596015 with an empty home it passed in 36
-minutes with eight threads, while other flow and sign-off runs shared the
-machine (19 minutes on an idle machine at commit 7bc0b58, before the
-enable check was added).
+On a clean clone of commit 304caa2 with an empty home it passed in 24
+minutes (1,462 s) with eight threads, while a whole sign-off run shared the
+machine.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place, resize, cts, route, two ECO rounds, finish, gds), runs the
@@ -187,5 +171,9 @@ reset check, `clock_check.sh` (insertion delay and spread at every corner
 and mode), `em_check.py` (electromigration at 1.25 times the peak window's
 power, from the sign-off's currents), `trunk_check.tcl` (the trunk's double
 width) and `check_floorplan.tcl`. It takes several hours and runs outside
-CI. `make views` and `doc/integration.rst` were built on run D's database
-and the integration notes' figures were filled from run E2.
+CI; `make signoff RECORD=--record` also writes the run's figures to
+`runs/signoff.csv`. On run E3's database, from the ECO on, it took about
+three hours with eight threads (ECO rounds 43 and 16 minutes, finish and
+GDS about 40 minutes, the whole sign-off 2 hours, most of it DRC). `make
+views` passed its check on run E3's final database, and
+`doc/integration.rst` takes its figures from run E3.
