@@ -240,7 +240,12 @@ The grid stage draws the straps 2.2 um wide, and the finish stage widens
 them to 6.0 um on the routed database. Their via stacks to the lower layers
 keep the size that the grid stage gave them, so no signal wire changes. At
 the peak-power window the narrow straps dropped 1.61% on VDD (run E2,
-limit 1.6%), and the wide ones 1.15% on VDD and 0.89% on VSS.
+limit 1.6%), and the wide ones 1.15% on VDD and 0.89% on VSS (run E3).
+Only the straps inside the outer edge of the core ring are widened. The
+stripes from the supply pads to the ring keep the width of the pad pin,
+3.33 um: run E3 widened them too, and each came 0.985 um from the first
+TopMetal2 strap of its net over the ring, four markers of TM2.b (2.0 um
+space or notch).
 
 Over each macro, Metal5 stripes cross the macro's vertical Metal4 pins
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and join TopMetal1 above. The stripes
