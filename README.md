@@ -13,31 +13,33 @@ and complex gain to the host over SPI.
 ## Status
 
 The design is **not signed off**: the whole sign-off of the final database
-ends in FAIL on four TopMetal2 spacing markers that the finish stage's strap widening made, and every other check passes or stands on the pending list. Run E3 is run E2's routed database (the whole flow from
-synthesis on the locked outline, 2,015 um core and 2,755 um die, with the
-macros on the core's west and east edges and a logic column between them)
-taken through the ECO and finish stages of commit 2bdb115 by `make signoff
+ends in FAIL on four TopMetal2 spacing markers that the finish stage's strap
+widening made, and every other check passes or stands on the pending list.
+Run E3 is run E2's routed database (the whole flow from synthesis on the
+locked outline, 2,015 um core and 2,755 um die, with the macros on the
+core's west and east edges and a logic column between them) taken through
+the ECO and finish stages of commit 2bdb115 by `make signoff
 RECORD=--record` with eight threads. The ECO now puts a strong buffer beside
 the driver of each net that is routed round a macro row on a path close to
-failing, before it estimates anything, and the finish stage widens the
-clock trunk's pin-access stubs to the trunk's double width. Records:
+failing, before it estimates anything, and the finish stage widens the clock
+trunk's pin-access stubs to the trunk's double width. Records:
 `runs/E3_detour_eco.rst` (this run) and `runs/E_column_floorplan.rst` (the
 floorplan and run E2).
 
 **Whole sign-off of run E3's final database** (`signoff run
 signoff/teesta_acq.toml -j 8 --record`, in `make signoff`, on commit
-304caa2; its figures are in `runs/signoff.csv`): SIGNOFF FAIL, 26 checks passed,
-among them slack, electrical, clocks, power, ir, lvs, antenna, gatesim and
-equiv. Open under `tb/pending`: mutants (blocked, see below) and routing (the
-`tool:` row). Failed: drc, on four markers of TM2.b (TopMetal2 space or
-notch 2.0 um) only, each where a stripe from a supply pad to the core ring,
-widened by the finish stage from 3.33 to 6.0 um, came 0.985 um from the
-first TopMetal2 strap of its own net over the ring. The metal density rules
-that failed on run E2 pass with the Metal2 to Metal5 fill. The finish stage
-in this commit widens only the straps inside the ring's outer edge and
-leaves the pad stripes at the pad pin's width; no whole sign-off has judged
-that change at this commit, so its DRC and its IR drop are not yet
-measured.
+304caa2; its figures are in `runs/signoff.csv`): SIGNOFF FAIL, 26 checks
+passed, among them slack, electrical, clocks, power, ir, lvs, antenna,
+gatesim and equiv. Open under `tb/pending`: mutants (blocked, see below) and
+routing (the `tool:` row). Failed: drc, on four markers of TM2.b (TopMetal2
+space or notch 2.0 um) only, each where a stripe from a supply pad to the
+core ring, widened by the finish stage from 3.33 to 6.0 um, came 0.985 um
+from the first TopMetal2 strap of its own net over the ring. The metal
+density rules that failed on run E2 pass with the Metal2 to Metal5 fill. The
+finish stage in this commit widens only the straps inside the ring's outer
+edge and leaves the pad stripes at the pad pin's width; no whole sign-off
+has judged that change at this commit, so its DRC and its IR drop are not
+yet measured.
 
 **RTL freeze** is declared at commit 6c2626f, the last RTL change.
 
