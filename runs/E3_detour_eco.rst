@@ -134,3 +134,26 @@ The own checks of ``make signoff`` on the same database all passed:
    TRUNK CHECK PASS: 5 trunk nets, 0 pin-access stubs over their pins, 7 inside patches
    FLOORPLAN CHECK PASSED          51.9 %, 0 of 72,492 routed nets above Metal5
    VIEWS CHECK PASS: 44 signals and 4 supplies agree in every view
+
+5. Run E4: the pad stripes kept at their width
+==============================================
+
+Run E4 is run E3's ECO database (``9_eco2.odb``) with the finish stage of
+commit eec18ad, which widens only the straps inside the outer edge of the
+core ring, run by ``make signoff THREADS=8 RECORD=--record``. Against run
+E3, 64 stripes from the supply pads to the ring keep their width of
+3.33 um, and 106 straps are widened to 6.0 um.
+
+.. code-block:: text
+
+   SIGNOFF OPEN teesta_acq (not signed off): 27 passed; open: mutants, routing
+   PASS  slack        39 of 39
+   PASS  electrical   19 of 19
+   PASS  ir           2 of 2      VDD 1.15 %, VSS 0.89 % (as on run E3)
+   PASS  drc          3 of 3      no TM2.b marker; density passes
+   PASS  lvs          26 of 26
+   OPEN  routing      5 of 6      top_layer (the tool row)
+   OPEN  mutants      0 of 2
+
+The own checks that ``make signoff`` runs after the sign-off had not
+finished on run E4's database when this record was written.

@@ -8,44 +8,50 @@ port, correlates them over an 8 by 256 delay-Doppler grid with a two-lane
 radix-2 transform engine, zooms in on the peak, and reports delay, Doppler
 and complex gain to the host over SPI.
 
-![Routed layout, run E3 final database](runs/teesta_acq_routed.png)
+![Routed layout, run E3 final database (run E4 differs only in 64 supply pad stripes)](runs/teesta_acq_routed.png)
 
 ## Status
 
-The design is **not signed off**: the whole sign-off of the final database
-ends in FAIL on four TopMetal2 spacing markers that the finish stage's strap
-widening made, and every other check passes or stands on the pending list.
-Run E3 is run E2's routed database (the whole flow from synthesis on the
-locked outline, 2,015 um core and 2,755 um die, with the macros on the
-core's west and east edges and a logic column between them) taken through
-the ECO and finish stages of commit 2bdb115 by `make signoff
-RECORD=--record` with eight threads. The ECO now puts a strong buffer beside
-the driver of each net that is routed round a macro row on a path close to
-failing, before it estimates anything, and the finish stage widens the clock
-trunk's pin-access stubs to the trunk's double width. Records:
-`runs/E3_detour_eco.rst` (this run) and `runs/E_column_floorplan.rst` (the
-floorplan and run E2).
+The design is **not signed off**: the whole sign-off of run E4's final
+database ends in SIGNOFF OPEN, with only the mutant bars (blocked, see
+below) and the `tool:` row of `routing:top_layer` open under `tb/pending`.
+Only SIGNOFF PASS is signed off. Run E3 is run E2's routed database (the
+whole flow from synthesis on the locked outline, 2,015 um core and 2,755 um
+die, with the macros on the core's west and east edges and a logic column
+between them) taken through the ECO and finish stages of commit 2bdb115 by
+`make signoff RECORD=--record` with eight threads. The ECO now puts a
+strong buffer beside the driver of each net that is routed round a macro
+row on a path close to failing, before it estimates anything, and the
+finish stage widens the clock trunk's pin-access stubs to the trunk's
+double width. Run E4 is run E3's ECO database with the finish stage of
+commit eec18ad, which keeps the stripes from the supply pads to the core
+ring at the pad pin's width. Records: `runs/E3_detour_eco.rst` (runs E3
+and E4) and `runs/E_column_floorplan.rst` (the floorplan and run E2).
 
-**Whole sign-off of run E3's final database** (`signoff run
-signoff/teesta_acq.toml -j 8 --record`, in `make signoff`, on commit
-304caa2; its figures are in `runs/signoff.csv`): SIGNOFF FAIL, 26 checks
-passed, among them slack, electrical, clocks, power, ir, lvs, antenna,
-gatesim and equiv. Open under `tb/pending`: mutants (blocked, see below) and
-routing (the `tool:` row). Failed: drc, on four markers of TM2.b (TopMetal2
-space or notch 2.0 um) only, each where a stripe from a supply pad to the
-core ring, widened by the finish stage from 3.33 to 6.0 um, came 0.985 um
-from the first TopMetal2 strap of its own net over the ring. The metal
-density rules that failed on run E2 pass with the Metal2 to Metal5 fill. The
-finish stage in this commit widens only the straps inside the ring's outer
-edge and leaves the pad stripes at the pad pin's width; no whole sign-off
-has judged that change at this commit, so its DRC and its IR drop are not
-yet measured.
+**Whole sign-off of run E4's final database** (`signoff run
+signoff/teesta_acq.toml -j 8 --record`, in `make signoff` on commit
+dbf2ea6, whose flow is that of eec18ad; its figures are in
+`runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, among them slack,
+electrical, clocks, power, ir, drc, lvs, antenna, gatesim and equiv. Open
+under `tb/pending`: mutants and routing (the `tool:` row). The own checks
+that `make signoff` runs after the sign-off had not finished on run E4's
+database when this commit was made; on run E3's database, which differs
+only in those 64 pad stripes, every one of them passed.
+
+**Whole sign-off of run E3's final database** (commit 304caa2): SIGNOFF
+FAIL on drc alone, four markers of TM2.b (TopMetal2 space or notch 2.0 um)
+where the finish stage had widened the pad stripes from 3.33 to 6.0 um and
+each came 0.985 um from the first TopMetal2 strap of its own net over the
+ring. That run showed the metal density rules, which failed on run E2,
+passing with the Metal2 to Metal5 fill.
 
 **RTL freeze** is declared at commit 6c2626f, the last RTL change.
 
-The table gives the targets against the measured figures. "E3 sign-off"
-is the whole sign-off run above; "E3 final" is the same database judged by
-the own scripts that `make signoff` runs after it.
+The table gives the targets against the measured figures. "E4 sign-off"
+and "E3 sign-off" are the whole sign-off runs above; "E3 final" is run E3's
+database judged by the own scripts that `make signoff` runs after the
+sign-off. Runs E3 and E4 share every signal wire, and their slack and IR
+figures agree.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,22 +72,22 @@ the own scripts that `make signoff` runs after it.
 | Insertion delay, skew | 3.5 ns, 0.6 ns | 2.713 ns from the pad pin, 0.208 ns spread at slow in func (run D: 3.555, 0.436); in scan 3.147 ns and 0.642 ns, figures only | E3 final, `clock_check.sh` |
 | Clock-pin slew at typical | 150 ps | 68.5 ps | E3 sign-off |
 | Peak power | both lanes, product and grid update with capture | 183.5 mW (9.1 mW in the pads) over the overlap window (224,697 to 225,157 ns) | E3 sign-off |
-| Static IR drop at peak | 1.6% | VDD 1.15%, VSS 0.89% | E3 sign-off |
+| Static IR drop at peak | 1.6% | VDD 1.15%, VSS 0.89% | E4 sign-off (run E3 the same) |
 | Electromigration | half the LEF limit at 1.25 x peak | passes on both nets at 1.25 x 174.5 mW; worst 57.7% of the limit on a Metal1 rail, 39.4% on a TopVia2 | E3 final, `em_check.py` |
 | Router violations, antennas | none | 0 and 0 | E3 |
-| LVS | clean | passes (26 of 26 items) | E3 sign-off |
-| DRC | clean | fails 4 markers of TM2.b at the pad stripes widened by the finish stage (fixed in the flow, not yet judged); every other rule passes, density included | E3 sign-off |
+| LVS | clean | passes (26 of 26 items) | E4 sign-off |
+| DRC | clean | passes, density included (run E3: 4 markers of TM2.b at the widened pad stripes) | E4 sign-off |
 | Trunk at double width | every segment | passes: 7 pin-access stubs widened to 0.40 um by the finish stage, none left narrow | E3 final, `trunk_check.tcl` |
 | Scan shift | four chains | passes, 3,438 shift cycles at 25 MHz on the final netlist | E3 final, `scan_shift.sh` |
 | Hand-off views | six views that agree | `make views` passes its check: 44 signals and 4 supplies agree in every view | E3 final |
 
 ## Open items
 
-- DRC on the corrected straps. The whole sign-off of run E3 failed four
-  TM2.b markers made by widening the supply pads' stripes to the ring. The
-  finish stage now keeps those stripes at 3.33 um; the GDS, DRC, IR and
-  electromigration of that change have not been judged by a whole sign-off
-  at this commit.
+- Own checks on run E4. `make signoff` runs the views check, scan shift,
+  the four-state check, `clock_check.sh`, `em_check.py`, `trunk_check.tcl`
+  and `check_floorplan.tcl` after the sign-off; on run E4's database they
+  had not finished when this commit was made. They all passed on run E3's,
+  whose only difference is the width of the 64 pad stripes.
 - Setup margin. Setup at the slow corner in func is met by 1.6 ps on the
   final database (3.3 ps before the finish stage). A change to the final
   database that lengthens `core.engine.lane1.b_in[16]` to
