@@ -30,7 +30,7 @@ and E4) and `runs/E_column_floorplan.rst` (the floorplan and run E2).
 
 **Whole sign-off of run E4's final database** (`signoff run
 signoff/teesta_acq.toml -j 8 --record`, in `make signoff` on commit
-dbf2ea6, whose flow is that of eec18ad; its figures are in
+cedde81, whose flow is that of eec18ad; its figures are in
 `runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, among them slack,
 electrical, clocks, power, ir, drc, lvs, antenna, gatesim and equiv. Open
 under `tb/pending`: mutants and routing (the `tool:` row). The own checks
