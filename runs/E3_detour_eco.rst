@@ -155,5 +155,15 @@ E3, 64 stripes from the supply pads to the ring keep their width of
    OPEN  routing      5 of 6      top_layer (the tool row)
    OPEN  mutants      0 of 2
 
-The own checks that ``make signoff`` runs after the sign-off had not
-finished on run E4's database when this record was written.
+On run E4's database, run by hand from the same database and sign-off
+output while ``make signoff`` was still building the views:
+
+.. code-block:: text
+
+   CLOCK func slow insertion 2.713 ns spread 0.208 ns
+   EM CHECK PASS: 2 supply nets    worst Metal1 57.7 %, TopVia2 39.4 % of half the limit
+   TRUNK CHECK PASS: 5 trunk nets, 0 pin-access stubs over their pins, 7 inside patches
+   FLOORPLAN CHECK PASSED          51.9 %, 0 of 72,492 routed nets above Metal5
+
+The views check, scan shift and the four-state check had not finished on
+run E4 when this record was written.

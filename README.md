@@ -33,10 +33,14 @@ signoff/teesta_acq.toml -j 8 --record`, in `make signoff` on commit
 cedde81, whose flow is that of eec18ad; its figures are in
 `runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, among them slack,
 electrical, clocks, power, ir, drc, lvs, antenna, gatesim and equiv. Open
-under `tb/pending`: mutants and routing (the `tool:` row). The own checks
-that `make signoff` runs after the sign-off had not finished on run E4's
-database when this commit was made; on run E3's database, which differs
-only in those 64 pad stripes, every one of them passed.
+under `tb/pending`: mutants and routing (the `tool:` row). On run E4's
+database `clock_check.sh` (insertion 2.713 ns, spread 0.208 ns),
+`em_check.py` (worst 57.7% of half the limit, on a Metal1 rail),
+`trunk_check.tcl` and `check_floorplan.tcl` (51.9%) passed, run by hand
+from the same database and sign-off output; the views check, scan shift
+and four-state check of `make signoff` had not finished when this commit
+was made, and passed on run E3's database, which differs only in the 64 pad
+stripes.
 
 **Whole sign-off of run E3's final database** (commit 304caa2): SIGNOFF
 FAIL on drc alone, four markers of TM2.b (TopMetal2 space or notch 2.0 um)
@@ -83,11 +87,10 @@ figures agree.
 
 ## Open items
 
-- Own checks on run E4. `make signoff` runs the views check, scan shift,
-  the four-state check, `clock_check.sh`, `em_check.py`, `trunk_check.tcl`
-  and `check_floorplan.tcl` after the sign-off; on run E4's database they
-  had not finished when this commit was made. They all passed on run E3's,
-  whose only difference is the width of the 64 pad stripes.
+- Own checks on run E4. The views check, scan shift and the four-state
+  check of `make signoff` had not finished on run E4's database when this
+  commit was made. They passed on run E3's, whose only difference is the
+  width of the 64 pad stripes.
 - Setup margin. Setup at the slow corner in func is met by 1.6 ps on the
   final database (3.3 ps before the finish stage). A change to the final
   database that lengthens `core.engine.lane1.b_in[16]` to
