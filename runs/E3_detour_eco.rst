@@ -165,5 +165,16 @@ output while ``make signoff`` was still building the views:
    TRUNK CHECK PASS: 5 trunk nets, 0 pin-access stubs over their pins, 7 inside patches
    FLOORPLAN CHECK PASSED          51.9 %, 0 of 72,492 routed nets above Metal5
 
-The views check, scan shift and the four-state check had not finished on
-run E4 when this record was written.
+The session that ran ``make signoff`` ended while it built the timing
+views. The rest was then run on the same database and sign-off output:
+``make views`` (with the final database and GDS taken as built), the scan
+shift simulation and the four-state check, and ``signoff run --only
+routing`` once more for the ``tool:`` row:
+
+.. code-block:: text
+
+   VIEWS CHECK PASS: 44 signals and 4 supplies agree in every view
+   SCAN PASS: 4 chains, 3438 shift cycles at 25 MHz
+   XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
+   OPEN  routing      5 of 6 items passed, 626 s
+           fail top_layer: 44 nets above Metal5: clk on TopMetal2 at 2337.000 2650.000 um, ...

@@ -87,3 +87,9 @@ Its hold column gives the worst hold of both modes at every corner.
 T6 is run P6 again with timing-driven global placement, from the same
 floorplan, scan and power grid database. Its placement script became the
 flow's at commit ee44f19, so the run's figures belong to that commit.
+
+2. Function checks
+==================
+
+The mutant bars are not a flow run; their three attempts and the twelve
+survivors of run E4's sign-off are recorded in ``runs/mutants.rst``.

@@ -37,10 +37,10 @@ under `tb/pending`: mutants and routing (the `tool:` row). On run E4's
 database `clock_check.sh` (insertion 2.713 ns, spread 0.208 ns),
 `em_check.py` (worst 57.7% of half the limit, on a Metal1 rail),
 `trunk_check.tcl` and `check_floorplan.tcl` (51.9%) passed, run by hand
-from the same database and sign-off output; the views check, scan shift
-and four-state check of `make signoff` had not finished when this commit
-was made, and passed on run E3's database, which differs only in the 64 pad
-stripes.
+from the same database and sign-off output, and so did the steps that
+`make signoff` runs after them: `make views` (its check passed, 44 signals
+and 4 supplies agree in every view), the scan shift simulation (4 chains,
+3,438 shift cycles at 25 MHz) and the four-state reset check.
 
 **Whole sign-off of run E3's final database** (commit 304caa2): SIGNOFF
 FAIL on drc alone, four markers of TM2.b (TopMetal2 space or notch 2.0 um)
@@ -82,15 +82,11 @@ figures agree.
 | LVS | clean | passes (26 of 26 items) | E4 sign-off |
 | DRC | clean | passes, density included (run E3: 4 markers of TM2.b at the widened pad stripes) | E4 sign-off |
 | Trunk at double width | every segment | passes: 7 pin-access stubs widened to 0.40 um by the finish stage, none left narrow | E3 final, `trunk_check.tcl` |
-| Scan shift | four chains | passes, 3,438 shift cycles at 25 MHz on the final netlist | E3 final, `scan_shift.sh` |
-| Hand-off views | six views that agree | `make views` passes its check: 44 signals and 4 supplies agree in every view | E3 final |
+| Scan shift | four chains | passes, 3,438 shift cycles at 25 MHz on the final netlist | E4 final (E3 the same), `scan_shift.sh` |
+| Hand-off views | six views that agree | `make views` passes its check: 44 signals and 4 supplies agree in every view | E4 final (E3 the same) |
 
 ## Open items
 
-- Own checks on run E4. The views check, scan shift and the four-state
-  check of `make signoff` had not finished on run E4's database when this
-  commit was made. They passed on run E3's, whose only difference is the
-  width of the 64 pad stripes.
 - Setup margin. Setup at the slow corner in func is met by 1.6 ps on the
   final database (3.3 ps before the finish stage). A change to the final
   database that lengthens `core.engine.lane1.b_in[16]` to
@@ -125,11 +121,14 @@ figures agree.
   enables and the product's clock gate are caught by the own enable check
   (`make enable_check`, which reaches inside the design), but not by the
   bench, which the sign-off keeps outside the design. The other nine leave
-  every output unchanged (reasons in `tb/pending`).
+  every output unchanged by the arguments in `tb/pending`; the sign-off's
+  proofs of all twelve end at their CPU limit without a verdict. The three
+  attempts are recorded in `runs/mutants.rst`.
 - `routing:top_layer` counts the bond pads' own TopMetal2 pins as signal
-  nets above Metal5. It is listed as a tool fault (tried again on run E3
-  with signoff 1.6d), and `check_floorplan.tcl` checks the routed wires
-  instead (0 of 72,492 nets above Metal5 on run E3).
+  nets above Metal5. It is listed as a tool fault (tried again on run E4's
+  final database with signoff 1.6d: 44 nets above Metal5, the other five
+  routing items passed), and `check_floorplan.tcl` checks the routed wires
+  instead (0 of 72,492 nets above Metal5 on runs E3 and E4).
 - Release 1.0 (issue 10) is not made: no clean-clone `make signoff` has run
   from synthesis, and the sign-off is not at PASS.
 - The chip is one flat level, so there is no flat timing across a hierarchy
