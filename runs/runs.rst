@@ -63,7 +63,7 @@ the stage does not give.
    E3    2bdb115     ECO 2      +0.003      0.0         +0.006     -         0    -               E3_detour_eco
    E3    2bdb115     final      +0.002      0.0         +0.008     -         -    -               E3_detour_eco
    E4    eec18ad     final      +0.002      0.0         +0.008     -         -    51.9% of 2,015  E3_detour_eco
-   ====  ==========  =========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
+   ====  ==========  =========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
