@@ -76,28 +76,28 @@ only IRQ_ENABLE reads back, and the write-one bits read as zero.
 
 .. table:: Register map
 
-   =======  =================  ====  ================================================
-   Address  Name               Type  Fields
-   =======  =================  ====  ================================================
-   0x00     ``ID``             RO    0x54414351
-   0x01     ``CONTROL``        RW    [0] START (write 1), [1] SOFT_RESET (write 1),
-                                     [2] IRQ_ENABLE, [3] DONE_CLEAR (write 1)
-   0x02     ``STATUS``         RO    see below
-   0x03     ``SEGMENTS``       RW    [7:0] COARSE_SEGMENTS, [15:8] ZOOM_SEGMENTS
-   0x04     ``DOPPLER_BASE``   RW    [7:0] signed bin offset of coarse row 0
-   0x05     ``PRODUCT_SHIFT``  RW    [3:0] product shift minus 8
-   0x08     ``RESULT_DELAY``   RO    [15:0] delay in 1/256 sample
-   0x09     ``RESULT_DOPPLER`` RO    [15:0] signed Doppler in 1/2048 bin
-   0x0A     ``RESULT_GAIN``    RO    [31:16] gain I, [15:0] gain Q, Q2.14
-   0x0B     ``RESULT_PEAK``    RO    zoom peak cell value
-   0x0C     ``RESULT_CELLS``   RO    [26:24] zoom row k1, [23:16] zoom delay d1,
-                                     [10:8] coarse row r0, [7:0] coarse delay d0
-   0x0D     ``RESULT_ENERGY``  RO    reference energy E of the final zoom segment
-   0x0E     ``COARSE_CYCLES``  RO    core cycles of the coarse pass
-   0x0F     ``DROP_COUNTS``    RO    [31:16] BROKEN_BURSTS, [15:0] DROPPED_PAIRS
-   0x10     ``GRID_WINDOW``    RW    [31] VALID (read only), [10:8] row, [7:0] delay
-   0x11     ``GRID_DATA``      RO    grid cell of the last completed window read
-   =======  =================  ====  ================================================
+   =======  ==================  ====  ================================================
+   Address  Name                Type  Fields
+   =======  ==================  ====  ================================================
+   0x00     ``ID``              RO    0x54414351
+   0x01     ``CONTROL``         RW    [0] START (write 1), [1] SOFT_RESET (write 1),
+                                      [2] IRQ_ENABLE, [3] DONE_CLEAR (write 1)
+   0x02     ``STATUS``          RO    see below
+   0x03     ``SEGMENTS``        RW    [7:0] COARSE_SEGMENTS, [15:8] ZOOM_SEGMENTS
+   0x04     ``DOPPLER_BASE``    RW    [7:0] signed bin offset of coarse row 0
+   0x05     ``PRODUCT_SHIFT``   RW    [3:0] product shift minus 8
+   0x08     ``RESULT_DELAY``    RO    [15:0] delay in 1/256 sample
+   0x09     ``RESULT_DOPPLER``  RO    [15:0] signed Doppler in 1/2048 bin
+   0x0A     ``RESULT_GAIN``     RO    [31:16] gain I, [15:0] gain Q, Q2.14
+   0x0B     ``RESULT_PEAK``     RO    zoom peak cell value
+   0x0C     ``RESULT_CELLS``    RO    [26:24] zoom row k1, [23:16] zoom delay d1,
+                                      [10:8] coarse row r0, [7:0] coarse delay d0
+   0x0D     ``RESULT_ENERGY``   RO    reference energy E of the final zoom segment
+   0x0E     ``COARSE_CYCLES``   RO    core cycles of the coarse pass
+   0x0F     ``DROP_COUNTS``     RO    [31:16] BROKEN_BURSTS, [15:0] DROPPED_PAIRS
+   0x10     ``GRID_WINDOW``     RW    [31] VALID (read only), [10:8] row, [7:0] delay
+   0x11     ``GRID_DATA``       RO    grid cell of the last completed window read
+   =======  ==================  ====  ================================================
 
 A segment count of 0 means 256. ``RESULT_DOPPLER`` holds the low 16 bits
 of the Doppler, so ``DOPPLER_BASE`` must lie between -12 and 4, which keeps

@@ -89,9 +89,9 @@ The sequencer issues one command at a time with ``cmd_valid`` and
 
 .. table:: Engine commands
 
-   ==========  ==========================================================
+   ==========  ===========================================================
    cmd_op      Operation
-   ==========  ==========================================================
+   ==========  ===========================================================
    0 FWD_BOTH  load both streams of ``cmd_buffer`` with stage 1 (composite
                through the derotator at ``cmd_frac``), stages 2 to 8, both
                spectra written; sums the reference energy when
@@ -99,7 +99,7 @@ The sequencer issues one command at a time with ``cmd_valid`` and
    1 FWD_COMP  the same for the composite stream only
    2 ROW       product at bin offset ``cmd_bin``, inverse transform, last
                stage to detection as grid row ``cmd_row``
-   ==========  ==========================================================
+   ==========  ===========================================================
 
 .. table:: Engine command port
 
@@ -135,17 +135,17 @@ tags of the row command and stay constant during its last stage.
 
 .. table:: Result stream
 
-   ====================  ====  ========  =============================================
-   Signal                Dir   Width     Meaning
-   ====================  ====  ========  =============================================
-   ``result_valid``      out   [1:0]     lane L output valid this cycle
-   ``result_delay``      out   [1:0][6:0]  delay d of lane L
-   ``result_low``        out   [1:0][31:0] output at delay d, {re, im}
-   ``result_high``       out   [1:0][31:0] output at delay d+128, {re, im}
+   ====================  ====  ===========  =============================================
+   Signal                Dir   Width        Meaning
+   ====================  ====  ===========  =============================================
+   ``result_valid``      out   [1:0]        lane L output valid this cycle
+   ``result_delay``      out   [1:0][6:0]   delay d of lane L
+   ``result_low``        out   [1:0][31:0]  output at delay d, {re, im}
+   ``result_high``       out   [1:0][31:0]  output at delay d+128, {re, im}
    ``result_row``        out   3
    ``result_first``      out   1
    ``result_final``      out   1
-   ====================  ====  ========  =============================================
+   ====================  ====  ===========  =============================================
 
 The outputs come in the order of the grid map (specification, section 6.3),
 so that a grid bank never receives two words within two cycles.

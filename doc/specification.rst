@@ -334,13 +334,13 @@ different banks:
 
 .. table:: Butterfly pairing by stage
 
-   ====================  ====================================  ==============
-   Stage                 Butterflies in one cycle              Regions
-   ====================  ====================================  ==============
-   2 to 7                (i, i+h) and (i+128, i+128+h)         one
+   ====================  =======================================  ==============
+   Stage                 Butterflies in one cycle                 Regions
+   ====================  =======================================  ==============
+   2 to 7                (i, i+h) and (i+128, i+128+h)            one
    8, inverse            (i, i+128) and (i xor 3, (i xor 3)+128)  one
-   8, forward            (i, i+128) of each stream             both
-   ====================  ====================================  ==============
+   8, forward            (i, i+128) of each stream                both
+   ====================  =======================================  ==============
 
 The forward last stage issues one butterfly of each stream every two cycles,
 since each spectrum takes one word a cycle. The stage 1 loaders write one

@@ -17,53 +17,53 @@ the stage does not give.
 
 .. table:: Flow runs
 
-   ====  ==========  =========  ==========  ==========  =========  ========  ===  ==============  =====================
-   Run   RTL commit  Stage      WNS (ns)    TNS (ns)    Hold (ns)  Overflow  DRC  Area            Record
-   ====  ==========  =========  ==========  ==========  =========  ========  ===  ==============  =====================
-   S1    fda5dac+    synthesis  -           -           -          -         -    109,243 cells   P1_first_placement
-   P1    fda5dac+    placement  -10.20      -2,316      -0.31      -         -    57.1% of 1,810  P1_first_placement
-   P2    c7be2ff     placement  -5.59       -1,615      -          -         -    49.3% of 1,950  P2_core_and_crossing
-   P3    c7be2ff+    placement  -7.33       -2,903      -          -         -    51.7% of 1,950  P2_core_and_crossing
-   P4    7b556bf     placement  -3.87       -683        -          -         -    52.1% of 1,950  P4_pipelined
-   R4    7b556bf     resize     -0.29       -0.6        -          -         -    52.2% of 1,950  P4_pipelined
-   P5    f5dfd34     placement  -2.77       -643        -          -         -    47.1% of 2,050  P4_pipelined
-   R5    01accc9     resize     -1.34       -3.2        -          -         -    47.2% of 2,050  R5_grid_add
-   U5    01accc9     resize     -1.32       -54.5       -          -         -    -               R5_grid_add
-   P6    6c2626f     placement  -3.40       -579        -          -         -    47.4% of 2,050  R5_grid_add
-   R6    6c2626f     resize     -1.01       -6.8        -          -         -    47.5% of 2,050  R5_grid_add
-   E6    6c2626f     resize     -1.10       -96.8       -          -         -    -               R5_grid_add
-   C6    6c2626f     clock tree -1.64       -33.3       +0.03      -         -    -               C6_clock_tree
-   G6    6c2626f     global rt  -7.25       -1,183      -1.13      0         -    -               C6_clock_tree
-   T6    ee44f19     placement  -0.22       -1.06       -          -         -    47.4% of 2,050  T6_timing_driven
-   T6    ee44f19     resize     +0.01       0.0         -          -         -    47.5% of 2,050  T6_timing_driven
-   T6    ee44f19     clock tree +0.03       0.0         +0.01      -         -    -               T6_timing_driven
-   T6    ee44f19     global rt  -4.19       -           -0.89      0         -    -               T6_timing_driven
-   A     8767bbb     global rt  -2.12       -65.1       -0.42      0         -    -               A_C_routing
-   A     8767bbb     detail rt  -6.61       -186        -0.33      -         0    -               A_C_routing
-   B     8767bbb     clock tree -0.01       -0.02       +0.02      -         -    -               A_C_routing
-   C     4aa14b4     global rt  -1.16       -97.9       -0.62      0         -    -               A_C_routing
-   C     4aa14b4     detail rt  -4.03       -160        -0.37      -         0    -               A_C_routing
-   C     ed96e12     ECO        -2.87       -99.7       -0.05      -         0    51% of 2,050    A_C_routing
-   D     fc610cc     placement  -0.47       -8.89       -          -         -    47% of 2,050    D_regional_clock
-   D     fc610cc     resize     -0.02       -0.1        -          -         -    47% of 2,050    D_regional_clock
-   D     fc610cc     clock tree -0.63       -0.66       +0.03      -         -    -               D_regional_clock
-   D     fc610cc     global rt  -0.89       -33.0       -0.28      0         -    -               D_regional_clock
-   D     fc610cc     detail rt  -5.77       -273        -0.08      -         0    -               D_regional_clock
-   D     aa17eaa     ECO 1      -1.80       -29.5       -0.23      -         0    -               D_regional_clock
-   D     aa17eaa     ECO 2      -3.75       -148        -0.03      -         0    -               D_regional_clock
-   E1    f2b0517*    placement  -1.14       -8.04       -          -         -    49% of 2,015    E_column_floorplan
-   E1    f2b0517*    resize     -0.02       0.0         -          -         -    -               E_column_floorplan
-   E1    f2b0517*    clock tree -0.13       -0.13       +0.02      -         -    51% of 2,015    E_column_floorplan
-   E1    f2b0517*    global rt  -0.36       -3.15       +0.03      0         -    52% of 2,015    E_column_floorplan
-   E2    f2b0517     global rt  -0.36       -3.14       +0.03      0         -    -               E_column_floorplan
-   E2    f2b0517     detail rt  -0.41       -1.60       -0.04      -         0    51.8% of 2,015  E_column_floorplan
-   E2    f26daab     ECO 1      -0.32       -1.10       -0.03      -         0    -               E_column_floorplan
-   E2    f26daab     ECO 2      -0.39       -1.52       -0.04      -         0    51.9% of 2,015  E_column_floorplan
-   E3    2bdb115     ECO 1      +0.003      0.0         -0.0001    -         0    -               E3_detour_eco
-   E3    2bdb115     ECO 2      +0.003      0.0         +0.006     -         0    -               E3_detour_eco
-   E3    2bdb115     final      +0.002      0.0         +0.008     -         -    -               E3_detour_eco
-   E4    eec18ad     final      +0.002      0.0         +0.008     -         -    51.9% of 2,015  E3_detour_eco
-   ====  ==========  =========  ==========  ==========  =========  ========  ===  ==============  =====================
+   ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
+   Run   RTL commit  Stage       WNS (ns)    TNS (ns)    Hold (ns)  Overflow  DRC  Area            Record
+   ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
+   S1    fda5dac+    synthesis   -           -           -          -         -    109,243 cells   P1_first_placement
+   P1    fda5dac+    placement   -10.20      -2,316      -0.31      -         -    57.1% of 1,810  P1_first_placement
+   P2    c7be2ff     placement   -5.59       -1,615      -          -         -    49.3% of 1,950  P2_core_and_crossing
+   P3    c7be2ff+    placement   -7.33       -2,903      -          -         -    51.7% of 1,950  P2_core_and_crossing
+   P4    7b556bf     placement   -3.87       -683        -          -         -    52.1% of 1,950  P4_pipelined
+   R4    7b556bf     resize      -0.29       -0.6        -          -         -    52.2% of 1,950  P4_pipelined
+   P5    f5dfd34     placement   -2.77       -643        -          -         -    47.1% of 2,050  P4_pipelined
+   R5    01accc9     resize      -1.34       -3.2        -          -         -    47.2% of 2,050  R5_grid_add
+   U5    01accc9     resize      -1.32       -54.5       -          -         -    -               R5_grid_add
+   P6    6c2626f     placement   -3.40       -579        -          -         -    47.4% of 2,050  R5_grid_add
+   R6    6c2626f     resize      -1.01       -6.8        -          -         -    47.5% of 2,050  R5_grid_add
+   E6    6c2626f     resize      -1.10       -96.8       -          -         -    -               R5_grid_add
+   C6    6c2626f     clock tree  -1.64       -33.3       +0.03      -         -    -               C6_clock_tree
+   G6    6c2626f     global rt   -7.25       -1,183      -1.13      0         -    -               C6_clock_tree
+   T6    ee44f19     placement   -0.22       -1.06       -          -         -    47.4% of 2,050  T6_timing_driven
+   T6    ee44f19     resize      +0.01       0.0         -          -         -    47.5% of 2,050  T6_timing_driven
+   T6    ee44f19     clock tree  +0.03       0.0         +0.01      -         -    -               T6_timing_driven
+   T6    ee44f19     global rt   -4.19       -           -0.89      0         -    -               T6_timing_driven
+   A     8767bbb     global rt   -2.12       -65.1       -0.42      0         -    -               A_C_routing
+   A     8767bbb     detail rt   -6.61       -186        -0.33      -         0    -               A_C_routing
+   B     8767bbb     clock tree  -0.01       -0.02       +0.02      -         -    -               A_C_routing
+   C     4aa14b4     global rt   -1.16       -97.9       -0.62      0         -    -               A_C_routing
+   C     4aa14b4     detail rt   -4.03       -160        -0.37      -         0    -               A_C_routing
+   C     ed96e12     ECO         -2.87       -99.7       -0.05      -         0    51% of 2,050    A_C_routing
+   D     fc610cc     placement   -0.47       -8.89       -          -         -    47% of 2,050    D_regional_clock
+   D     fc610cc     resize      -0.02       -0.1        -          -         -    47% of 2,050    D_regional_clock
+   D     fc610cc     clock tree  -0.63       -0.66       +0.03      -         -    -               D_regional_clock
+   D     fc610cc     global rt   -0.89       -33.0       -0.28      0         -    -               D_regional_clock
+   D     fc610cc     detail rt   -5.77       -273        -0.08      -         0    -               D_regional_clock
+   D     aa17eaa     ECO 1       -1.80       -29.5       -0.23      -         0    -               D_regional_clock
+   D     aa17eaa     ECO 2       -3.75       -148        -0.03      -         0    -               D_regional_clock
+   E1    f2b0517*    placement   -1.14       -8.04       -          -         -    49% of 2,015    E_column_floorplan
+   E1    f2b0517*    resize      -0.02       0.0         -          -         -    -               E_column_floorplan
+   E1    f2b0517*    clock tree  -0.13       -0.13       +0.02      -         -    51% of 2,015    E_column_floorplan
+   E1    f2b0517*    global rt   -0.36       -3.15       +0.03      0         -    52% of 2,015    E_column_floorplan
+   E2    f2b0517     global rt   -0.36       -3.14       +0.03      0         -    -               E_column_floorplan
+   E2    f2b0517     detail rt   -0.41       -1.60       -0.04      -         0    51.8% of 2,015  E_column_floorplan
+   E2    f26daab     ECO 1       -0.32       -1.10       -0.03      -         0    -               E_column_floorplan
+   E2    f26daab     ECO 2       -0.39       -1.52       -0.04      -         0    51.9% of 2,015  E_column_floorplan
+   E3    2bdb115     ECO 1       +0.003      0.0         -0.0001    -         0    -               E3_detour_eco
+   E3    2bdb115     ECO 2       +0.003      0.0         +0.006     -         0    -               E3_detour_eco
+   E3    2bdb115     final       +0.002      0.0         +0.008     -         -    -               E3_detour_eco
+   E4    eec18ad     final       +0.002      0.0         +0.008     -         -    51.9% of 2,015  E3_detour_eco
+   ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
