@@ -134,6 +134,28 @@ figures agree.
 - The chip is one flat level, so there is no flat timing across a hierarchy
   to check.
 
+## Release
+
+Release 1.0 is **not made**. A release needs SIGNOFF PASS under the release
+bars, where an item listed in `tb/pending` fails instead of staying open.
+`signoff run signoff/teesta_acq.toml --release -j 5` on run E4's final
+database (commit 2c22fa3, whose flow is that of 6f2936c) gave **SIGNOFF
+FAIL**: 28 checks passed; failed: mutants (25 of 30, 13 of 20) and routing
+(`top_layer`, the `tool:` row); not applicable: frozen, rebuilt, levels
+and faults. Every figure of that run equals run E4's sign-off (checked
+with `scripts/compare_reports.py`; only the bench's run time differs).
+The pending rows are:
+
+- `teesta_acq:mutants`: 25 of 30 and 13 of 20 caught, after three attempts
+  (`runs/mutants.rst`).
+- `teesta_acq:routing`: `tool:` the `top_layer` item counts the bond pads'
+  TopMetal2 pins as signal nets; `check_floorplan.tcl` stands in.
+
+A clean-clone `make signoff THREADS=8` of commit 6f2936c, as a new user
+would run it from this README, was started for issue 10; it had reached
+the first ECO round, with every stage up to detailed routing identical to
+run E2's logs, when this commit was made.
+
 ## Layout of the repository
 
 | Folder | Contents |
