@@ -8,7 +8,7 @@ port, correlates them over an 8 by 256 delay-Doppler grid with a two-lane
 radix-2 transform engine, zooms in on the peak, and reports delay, Doppler
 and complex gain to the host over SPI.
 
-![Routed layout, run E3 final database (run E4 differs only in 64 supply pad stripes)](runs/teesta_acq_routed.png)
+![Routed layout, run E4 final database (`make image_routed`)](runs/teesta_acq_routed.png)
 
 ## Status
 
