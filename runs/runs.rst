@@ -63,6 +63,7 @@ the stage does not give.
    E3    2bdb115     ECO 2       +0.003      0.0         +0.006     -         0    -               E3_detour_eco
    E3    2bdb115     final       +0.002      0.0         +0.008     -         -    -               E3_detour_eco
    E4    eec18ad     final       +0.002      0.0         +0.008     -         -    51.9% of 2,015  E3_detour_eco
+   E5    6f2936c     final       +0.002      0.0         +0.008     -         -    51.9% of 2,015  E5_release_clone
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
@@ -83,6 +84,9 @@ fast corner's. Run B was stopped during detailed routing.
 Run E3 starts from run E2's routed database (the flow of commit f2b0517 up
 to detailed routing) and runs the ECO and finish stages of commit 2bdb115.
 Its hold column gives the worst hold of both modes at every corner.
+
+Run E5 is ``make signoff`` from a clean clone of commit 6f2936c, from
+synthesis; its final DEF and netlist equal run E4's byte for byte.
 
 T6 is run P6 again with timing-driven global placement, from the same
 floorplan, scan and power grid database. Its placement script became the

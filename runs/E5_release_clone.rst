@@ -1,0 +1,126 @@
+.. ============================================================================
+.. E5_release_clone.rst
+.. Run E5: make signoff from a clean clone, as a new user would run it
+.. ============================================================================
+
+==================================================================
+Run E5: ``make signoff`` from a clean clone of commit 6f2936c
+==================================================================
+
+Run E5 is the release trial of issue 10: a fresh clone of commit 6f2936c
+into an empty folder, with an empty home, built only by the command that
+the README gives::
+
+   git clone REPOSITORY release_clone && cd release_clone
+   HOME=$(mktemp -d) make signoff THREADS=8
+
+Nothing was copied into the clone; every stage ran from synthesis. The
+machine also ran run E4's release check (``signoff run --release -j 5``)
+and a CI check during the run.
+
+1. Time
+=======
+
+From the files' times in the clone's ``build/``:
+
+.. table:: Stage times of run E5
+
+   ===================================  ========  ========
+   Stage                                Ended     Minutes
+   ===================================  ========  ========
+   start                                13:44:19  -
+   synthesis                            13:47:28  3
+   floorplan, scan, grid                13:47:55  0.5
+   placement                            13:59:28  12
+   resize                               14:01:40  2
+   clock tree                           14:06:45  5
+   global route                         14:13:02  6
+   detailed route                       14:53:53  41
+   ECO round 1 (with its extraction)    15:28:41  35
+   ECO round 2 (with its extraction)    15:43:51  15
+   finish                               15:45:34  2
+   GDS: seal ring, metal fill, density  16:16:42  31
+   whole sign-off (``-j 8``)            18:33     137
+   views and own checks                 18:47:19  14
+   total                                -         303
+   ===================================  ========  ========
+
+2. Same result as runs E2, E3 and E4
+====================================
+
+The flow repeats exactly at a fixed thread count. The logs of placement,
+resize, clock tree, detailed route and both ECO rounds equal those of run
+E2 (stages to detailed route) and run E3 (the ECO rounds) line for line,
+once the lines that give times, memory and thread counts are left out. The
+final DEF and netlist equal run E4's byte for byte
+(md5 ``5a286e94...`` and ``f21d61e5...``). The final GDS has the same size
+as run E4's; of its 13,637,456 records only the 535 that carry dates
+(one ``BGNLIB`` and 534 ``BGNSTR``) differ.
+
+The whole sign-off took 137 minutes, DRC 8,194 s of it. ``make signoff``
+ended with exit status 0 after 5 hours 3 minutes.
+
+3. Sign-off
+===========
+
+.. code-block:: text
+
+   SIGNOFF OPEN teesta_acq (not signed off): 27 passed; open: mutants, routing;
+     not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 8194 s
+   PASS  lvs          26 of 26 items passed, 3089 s
+   OPEN  routing      5 of 6 items passed     (top_layer, the tool row)
+   OPEN  mutants      0 of 2 items passed     (25 of 30, 13 of 20)
+
+``lock`` is not applicable in the clone: the locked limits that it compares
+against lie outside the repository, beside the project's working copy, and
+not beside the clone ("there is no ../shared/lock, so nothing was
+compared"). In the working copy, run E4's sign-off and its release check
+passed lock.
+
+``scripts/compare_reports.py`` on run E4's sign-off report and run E5's:
+
+.. code-block:: text
+
+   check   lock                                               pass            n/a
+   check   record                                              n/a           pass
+   figure  rtl_simulation_s                                 16.251         12.285
+   COMPARE DIFFER: 3 differences, 102 figures equal
+
+Every figure of the design (slack at each corner and mode, power, IR drop,
+wire length, cells, utilization, DRC, coverage, mutants) is equal; only the
+bench's run time differs, and ``record`` was not applicable to run E4,
+which wrote its record itself.
+
+4. Own checks after the sign-off
+================================
+
+.. code-block:: text
+
+   VIEWS CHECK PASS: 44 signals and 4 supplies agree in every view
+   SCAN PASS: 4 chains, 3438 shift cycles at 25 MHz
+   XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
+   CLOCK func slow insertion 2.713 ns spread 0.208 ns
+   CLOCK scan slow insertion 3.147 ns spread 0.642 ns   (figures only)
+   CLOCK CHECK PASS
+   Metal1 57.7 % (VSS), 57.2 % (VDD) of half the limit; Via1 to Via3 at most 10.2 %
+   EM CHECK PASS: 2 supply nets
+   TRUNK CHECK PASS: 5 trunk nets, 0 pin-access stubs over their pins, 7 inside patches
+   ok    signal wires above Metal5  0 of 72492 routed nets
+   ok    utilization                51.9% of 4051200 um2 (76034 cells and macros)
+   FLOORPLAN CHECK PASSED
+
+5. Against the README
+=====================
+
+Each figure of the README's table of targets was compared with run E5's
+report and own-check output: the slack of every corner and mode, power
+(183.5 mW), IR drop (VDD 1.15%, VSS 0.89%), electromigration (57.7%),
+insertion delay and spread (2.713 and 0.208 ns, scan 3.147 and 0.642 ns),
+utilization (51.9%), cells, die outline, coverage (99.15% and 98.64%),
+mutants (25 of 30, 13 of 20), DRC, LVS, trunk, scan shift and views. All
+agree. The README's figures from runs E3 and E4 are therefore also run
+E5's, from commit 6f2936c.
+
+Release 1.0 is still not made: the sign-off is OPEN, not PASS, and the
+release bars fail on the two pending rows (run E4's release check).

@@ -28,6 +28,17 @@ commit eec18ad, which keeps the stripes from the supply pads to the core
 ring at the pad pin's width. Records: `runs/E3_detour_eco.rst` (runs E3
 and E4) and `runs/E_column_floorplan.rst` (the floorplan and run E2).
 
+**Clean-clone run E5** (`HOME=$(mktemp -d) make signoff THREADS=8` in a
+fresh clone of commit 6f2936c, from synthesis, 5 hours 3 minutes): SIGNOFF
+OPEN, 27 passed, open only mutants and the routing `tool:` row, and every
+own check passed. It rebuilt run E4 exactly: the stage logs equal runs E2
+and E3 line for line, the final DEF and netlist equal run E4's byte for
+byte, and all 102 design figures of its sign-off report equal run E4's
+(`scripts/compare_reports.py`). `lock` is not applicable in a clone
+outside the project's working copy, where the locked limits are not
+beside it. Record: `runs/E5_release_clone.rst`. The figures below, named
+after runs E3 and E4, are therefore also run E5's, of commit 6f2936c.
+
 **Whole sign-off of run E4's final database** (`signoff run
 signoff/teesta_acq.toml -j 8 --record`, in `make signoff` on commit
 cedde81, whose flow is that of eec18ad; its figures are in
@@ -129,8 +140,9 @@ figures agree.
   final database with signoff 1.6d: 44 nets above Metal5, the other five
   routing items passed), and `check_floorplan.tcl` checks the routed wires
   instead (0 of 72,492 nets above Metal5 on runs E3 and E4).
-- Release 1.0 (issue 10) is not made: no clean-clone `make signoff` has run
-  from synthesis, and the sign-off is not at PASS.
+- Release 1.0 (issue 10) is not made: the sign-off is OPEN, not PASS, and
+  `signoff run --release` fails on the two pending rows. The clean-clone
+  `make signoff` (run E5) agrees with the figures here.
 - The chip is one flat level, so there is no flat timing across a hierarchy
   to check.
 
@@ -151,10 +163,9 @@ The pending rows are:
 - `teesta_acq:routing`: `tool:` the `top_layer` item counts the bond pads'
   TopMetal2 pins as signal nets; `check_floorplan.tcl` stands in.
 
-A clean-clone `make signoff THREADS=8` of commit 6f2936c, as a new user
-would run it from this README, was started for issue 10; it had reached
-the first ECO round, with every stage up to detailed routing identical to
-run E2's logs, when this commit was made.
+A clean-clone `make signoff THREADS=8` of commit 6f2936c, run as the
+README says (run E5), gave SIGNOFF OPEN with the same two pending rows and
+the same figures as run E4 (`runs/E5_release_clone.rst`).
 
 ## Layout of the repository
 
@@ -206,6 +217,8 @@ width) and `check_floorplan.tcl`. It takes several hours and runs outside
 CI; `make signoff RECORD=--record` also writes the run's figures to
 `runs/signoff.csv`. On run E3's database, from the ECO on, it took about
 three hours with eight threads (ECO rounds 43 and 16 minutes, finish and
-GDS about 40 minutes, the whole sign-off 2 hours, most of it DRC). `make
-views` passed its check on run E3's final database, and
-`doc/integration.rst` takes its figures from run E3.
+GDS about 40 minutes, the whole sign-off 2 hours, most of it DRC). From a
+clean clone it took 5 hours 3 minutes with eight threads (run E5: to
+detailed routing 70 minutes, ECO 50, finish and GDS 33, the whole sign-off
+137, views and own checks 14). `doc/integration.rst` takes its figures
+from run E3, which runs E4 and E5 repeat.
