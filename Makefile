@@ -25,7 +25,7 @@ UNMATCHED := 'STA-(0349|0351|0361|0363|0366)'
 
 .DELETE_ON_ERROR:
 
-.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff early check_floorplan image image_routed scan_shift xcheck enable_check clean
+.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff early check_floorplan image image_routed image_units scan_shift xcheck enable_check clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -235,12 +235,16 @@ enable_check: design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
 image: $(PNR)/4_place.odb
 	klayout -zz -r flow/scripts/image.py -rd definput=$(PNR)/4_place.def \
-	    -rd pngoutput=$(BUILD)/teesta_acq_placed.png
+	    -rd mode=units -rd target=image -rd pngoutput=$(BUILD)/teesta_acq_placed.png
 
 # The picture of the final database that runs/teesta_acq_routed.png holds
 image_routed: $(FINAL)/teesta_acq.odb
 	klayout -zz -r flow/scripts/image.py -rd definput=$(FINAL)/teesta_acq.def \
-	    -rd pngoutput=$(BUILD)/teesta_acq_routed.png
+	    -rd mode=routed -rd target=image_routed -rd pngoutput=$(BUILD)/teesta_acq_routed.png
+
+image_units: $(FINAL)/teesta_acq.odb
+	klayout -zz -r flow/scripts/image.py -rd definput=$(FINAL)/teesta_acq.def \
+	    -rd mode=units -rd target=image_units -rd pngoutput=$(BUILD)/teesta_acq_units.png
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(ORFS)

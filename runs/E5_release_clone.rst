@@ -7,7 +7,7 @@
 Run E5: ``make signoff`` from a clean clone of commit 6f2936c
 ==================================================================
 
-Run E5 is the release trial of issue 10: a fresh clone of commit 6f2936c
+Run E5 is the release trial of the chip: a fresh clone of commit 6f2936c
 into an empty folder, with an empty home, built only by the command that
 the README gives::
 
@@ -122,5 +122,63 @@ mutants (25 of 30, 13 of 20), DRC, LVS, trunk, scan shift and views. All
 agree. The README's figures from runs E3 and E4 are therefore also run
 E5's, from commit 6f2936c.
 
-Release 1.0 is still not made: the sign-off is OPEN, not PASS, and the
-release bars fail on the two pending rows (run E4's release check).
+Release 1.0 is the design of this run. Its sign-off is OPEN, not PASS,
+and the release bars fail on exactly the two pending rows (run E4's
+release check), which the README lists with their best figures.
+
+6. Worst timing paths of the final database
+===========================================
+
+The paths below are taken from the whole sign-off's own reports of run
+E4's final database (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of
+its output folder), which run E5 equals figure for figure. No new run was
+made for them. The reports list the worst five paths of each path group,
+and every path of the other groups (ports, scan outputs, asynchronous
+resets) has more slack than the five given here.
+
+.. table:: Five worst setup paths, func, slow corner (1.08 V, 125 C)
+
+   ======================================  ===================================================  ==========
+   Start point                             End point                                            Slack (ns)
+   ======================================  ===================================================  ==========
+   ``core.engine.lane1.b_in[16]``          ``core.engine.lane1.multiply.data_re_sin[2][17]``    +0.0016
+   ``core.engine.lane1.b_in[16]``          ``core.engine.lane1.multiply.data_re_sin[3][18]``    +0.0021
+   ``core.engine.lane1.b_in[16]``          ``core.engine.lane1.multiply.data_re_sin[2][18]``    +0.0703
+   ``core.engine.lane1.b_in[16]``          ``core.engine.lane1.multiply.data_re_sin[3][17]``    +0.1075
+   ``core.engine.lane1.b_in[16]``          ``core.engine.lane1.multiply.data_re_sin[3][19]``    +0.1335
+   ======================================  ===================================================  ==========
+
+All five start at one register of the second butterfly lane and end in its
+multiplier's sine products. The next path group, the scan outputs, starts
+at +0.539 ns (``data_im_sin[2][18]`` to ``scan_out[1]``).
+
+.. table:: Five worst hold paths, func, fast corner (1.32 V, -40 C)
+
+   ==================================================  ===============================================================  ==========
+   Start point                                         End point                                                        Slack (ns)
+   ==================================================  ===============================================================  ==========
+   ``core.detect.candidate_key[151]``                  ``core.detect.grid_bank3.macro/A_DIN[43]``                       +0.0075
+   ``core.engine.reference_address[3]``                ``core.engine.product.spectrum_reference.macro/A_ADDR[3]``       +0.0195
+   ``core.detect.candidate_key[122]``                  ``core.detect.grid_bank3.read_data[22]/SCD``                     +0.0200
+   ``core.engine.phase[2]``                            ``core.engine.loader.partial_re_low[14]/SCD``                    +0.0215
+   ``core.registers.write_data_held[0]``               ``core.engine.lane1.low[27]/SCD``                                +0.0219
+   ==================================================  ===============================================================  ==========
+
+.. table:: Five worst hold paths, scan, fast corner (1.32 V, -40 C)
+
+   ==================================================  ===============================================================  ==========
+   Start point                                         End point                                                        Slack (ns)
+   ==================================================  ===============================================================  ==========
+   ``core.detect.candidate_key[122]``                  ``core.detect.grid_bank3.read_data[22]/SCD``                     +0.0200
+   ``core.engine.phase[2]``                            ``core.engine.loader.partial_re_low[14]/SCD``                    +0.0215
+   ``core.registers.write_data_held[0]``               ``core.engine.lane1.low[27]/SCD``                                +0.0219
+   ``core.capture.capture_buffer1.read_data[24]``      ``core.engine.loader.derotator.rotate_im[0]/D``                  +0.0223
+   ``core.engine.lane_sine[31]``                       ``core.engine.lane1.multiply.low_im[21]/SCD``                    +0.0225
+   ==================================================  ===============================================================  ==========
+
+Register names are given without the synthesis suffix (``$_DFF_P_`` and
+the like); an end point names its pin where it is not a setup path's data
+input. Three of the five closest hold paths in func and four in scan end
+on a scan data input (``SCD``). The two
+macro end points of the functional mode are not among the five worst in
+scan.
