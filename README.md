@@ -116,6 +116,7 @@ and its picture, and `scripts/compare_reports.py`. The figures of release
 
 | Item | Release 1.0 |
 |---|---|
+| Release commit | 533c488 ("Release 1.0: ..."); no design input differs from 965ff87 or from 6f2936c |
 | Design inputs | commit 6f2936c |
 | Figures | run E5 (clean clone of 6f2936c), equal to run E4 (`runs/signoff.csv`) |
 | Verdict | **SIGNOFF OPEN**: 27 checks passed; open only the two rows of `tb/pending` |
