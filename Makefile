@@ -68,7 +68,7 @@ $(STAMPS)/scan.sha: flow/scripts/scan.tcl
 $(STAMPS)/grid.sha: flow/scripts/grid.tcl
 	$(stamp)
 
-$(STAMPS)/place.sha: flow/scripts/place.tcl flow/scripts/scan_chains.tcl
+$(STAMPS)/place.sha: flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/scripts/spares.tcl
 	$(stamp)
 
 $(STAMPS)/resize.sha: flow/scripts/resize.tcl
@@ -80,7 +80,7 @@ $(STAMPS)/cts.sha: flow/scripts/cts.tcl constraints/func.sdc
 $(STAMPS)/route.sha: flow/scripts/route.tcl scripts/route_detour.tcl
 	$(stamp)
 
-$(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/fences.tcl flow/settings.tcl
+$(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_judge.py flow/scripts/fences.tcl flow/settings.tcl
 	$(stamp)
 
 $(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py flow/scripts/density_fill.py flow/scripts/trunk_stubs.tcl
@@ -147,17 +147,37 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 
 # Each ECO round repairs timing against the sign-off's own extraction of
 # the database before it, in the functional and shift modes together, and
-# reroutes only the nets that it changed. A round that would end worse than
-# it began stops. A second round follows on the first one's extraction,
-# since the rerouted nets can take a longer way than the repair estimated.
+# reroutes only the nets that it changed. The round's result is extracted
+# and timed by the sign-off in turn, and a round that leaves any slack,
+# slew, capacitance or fanout figure worse is dropped for its start. A
+# second round follows on the first one's extraction, since the rerouted
+# nets can take a longer way than the repair estimated. A sign-off run
+# ends in FAIL (exit 1) while timing still fails, so only a higher status
+# stops here, and eco_judge.py fails on a report that lacks a figure.
+define extract
+	$(SIGNOFF) -D layout=$(PNR)/$(1) --only parasitics,slack,electrical --out $(PNR)/$(2); \
+	    [ $$? -le 1 ]
+endef
+
 define eco_round
-	$(SIGNOFF) -D layout=$(PNR)/$(1) --only parasitics --out $(PNR)/$(2)_parasitics
-	ECO=$(2) DATABASE=$(PNR)/$(1).odb SDC=constraints/func.sdc SCAN_SDC=constraints/scan.sdc OUT_DIR=$(PNR) \
-	    SPEF_DIR=$(PNR)/$(2)_parasitics/parasitics \
+	ECO=$(2)_trial DATABASE=$(PNR)/$(1).odb SDC=constraints/func.sdc SCAN_SDC=constraints/scan.sdc OUT_DIR=$(PNR) \
+	    SPEF_DIR=$(PNR)/$(1)_extracted/parasitics \
 	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/$(2).log; exit $${PIPESTATUS[0]}
+	$(call extract,$(2)_trial,$(2)_trial_extracted)
+	rm -rf $(PNR)/$(2)_extracted
+	python3 flow/scripts/eco_judge.py $(PNR)/$(1)_extracted/report.json $(PNR)/$(2)_trial_extracted/report.json \
+	    2>&1 | tee $(PNR)/$(2)_judge.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then \
+	    cp $(PNR)/$(2)_trial.odb $(PNR)/$(2).odb && mv $(PNR)/$(2)_trial_extracted $(PNR)/$(2)_extracted; \
+	elif [ $$status -eq 1 ]; then \
+	    cp $(PNR)/$(1).odb $(PNR)/$(2).odb && cp -r $(PNR)/$(1)_extracted $(PNR)/$(2)_extracted; \
+	else \
+	    exit 2; \
+	fi
 endef
 
 $(PNR)/9_eco.odb: $(PNR)/8_route.odb $(STAMPS)/eco.sha
+	$(call extract,8_route,8_route_extracted)
 	$(call eco_round,8_route,9_eco)
 
 $(PNR)/9_eco2.odb: $(PNR)/9_eco.odb
@@ -233,6 +253,7 @@ xcheck: design.json $(wildcard rtl/*.sv)
 enable_check: design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 	WORK=$(BUILD)/enable_check THREADS=$(THREADS) tests/enable_check.sh
 
+# A placed DEF has no routing to show, so its picture is drawn by unit
 image: $(PNR)/4_place.odb
 	klayout -zz -r flow/scripts/image.py -rd definput=$(PNR)/4_place.def \
 	    -rd mode=units -rd target=image -rd pngoutput=$(BUILD)/teesta_acq_placed.png

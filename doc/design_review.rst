@@ -388,7 +388,105 @@ F10 and F11.
        the work banks' width (608 um).
      - nets routed over twice their half-perimeter (run E)
 
-5. Open items
+5. Review of the spare cells
+============================
+
+The spare cells of the physical design, section 5.3, were reviewed against
+the requirements and the plan before the first run that carries them. The
+review worked five late changes through the plan on run E4's final
+database (a missed enable on a register-file write, an inverted status bit
+read over SPI, one more register, a buffer on a slow net and one more
+condition on ``irq``), recomputed the reach and the count from the rows,
+and tried the supply connection and legalization of ``dont_touch`` cells
+in the installed tools on small netlists. Cases (a), (b) and (e) found a
+cluster within 60 um of the logic to change. The other findings and their
+dispositions are listed below.
+
+.. list-table:: Findings on the spare cells
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flip-flop with its clock tied low is an unclocked register,
+       and the place stage stops on any line of its timing setup check.
+     - high
+     - The place stage leaves out only lines that name a spare pin, and
+       still fails on any other line (seen failing on a report with one
+       added line). The sign-off's early run passes ``constrained`` with
+       the spare flip-flops: no register clock pin without a clock, no
+       unconstrained endpoint.
+     - ``signoff run --early`` in CI; ``constrained`` in the whole sign-off
+   * - S2
+     - Spare flip-flops are on no scan chain, so the floorplan check's rule
+       that the chains hold every flip-flop fails. A flip-flop stitched in
+       later would unbalance the chains (1,686 to 1,688).
+     - high
+     - Spares stay off the chains by design, and a used spare flip-flop
+       stays off them too. The floorplan check and the scan shift leave
+       spares out by name and fail when a spare is on a chain.
+     - ``check_floorplan.tcl`` (spares off chains, flops on chains);
+       ``scan_shift.sh``
+   * - S3
+     - One more register near the register file needs a clock: 39 of the
+       40 leaves there already drive 8 loads, the fanout limit.
+     - medium
+     - None in the base. A flip-flop fix takes the nearest leaf with fewer
+       than 8 loads, or makes the cluster's buffer a new leaf; the
+       physical design says so.
+     - sign-off electrical and clocks on a trial that uses a spare
+       flip-flop (not yet run)
+   * - S4
+     - The supply connection skips ``dont_touch`` cells, and the legalizer
+       still moves them.
+     - medium
+     - Supplies are connected before ``dont_touch`` is set. Later
+       legalizations may move a spare by a few sites, so the reach is
+       checked again on the final database.
+     - sign-off grid and LVS; ``check_floorplan.tcl`` on the final database
+   * - S5
+     - The 260 by 225 um grid alone reaches 150.06 um at best, and the
+       plan did not say how the distance is measured.
+     - medium
+     - Reach is the straight-line distance, and points are added until
+       every sampled row site is within 150 um. The routed wire can be
+       about 210 um.
+     - ``check_floorplan.tcl`` spare reach
+   * - S6
+     - The plan gave no count. With a ``sg13g2_tiehi`` in each cluster the
+       trial placement gave 1,404 cells, 1.8% of the placed cells, and the
+       design already holds over 8,000 tie cells.
+     - medium
+     - The spare ``sg13g2_tiehi`` is dropped (12 cells a cluster). The
+       count and area are stated from the run.
+     - ``check_floorplan.tcl`` spare cells and utilization
+   * - S7
+     - A spare ``sg13g2_buf_4`` 150 um from a slow net's driver makes a
+       300 um net slower (0.644 against 0.595 ns at slow).
+     - medium
+     - None in the base. A buffer fix is made only where a cluster stands
+       within about 50 um of the driver.
+     - timing of a trial buffer fix (not yet run)
+   * - S8
+     - The ECO stage adds buffers and diodes, which change the base
+       layers, and no spare is a delay cell or a diode.
+     - medium
+     - A separate metal-only ECO stage maps a change onto spares and
+       reroutes only the changed nets. Hold and antenna fixes that need
+       new cells stay outside a metal-only change.
+     - ``frozen`` with ``base_layers`` on the metal-only trial
+   * - S9
+     - Snapping grid points off the macros puts 19 to 40 clusters in the
+       40 um keep-out bands in front of the SRAM pins.
+     - low
+     - Clusters keep out of those bands.
+     - ``check_floorplan.tcl`` spares over macros
+
+6. Open items
 =============
 
 S1 is only partly closed. The window averages over the coarse pass, in which

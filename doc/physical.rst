@@ -133,6 +133,15 @@ repair or the clock tree join it when they stand inside it, and any cell
 left over a macro joins the fence of most of its neighbours, before each
 detailed placement. The legalizer would otherwise move them out of it.
 
+An unfenced cell over a macro with no fenced neighbour can be out of the
+legalizer's reach of any free row. In the stages up to routing it is moved
+across to the column's centre line at its height. In an ECO round on the
+routed database it is moved only to the nearer side of the macro or
+keep-out that it stands on, inside the core, because the column can lie
+far from its pins: the second ECO round of runs E3 and E5 moved slew buffer
+``wire23593`` to the column, 358 um from its driver and 827 um from its
+SRAM load.
+
 The engine is not fenced. Its cells serve the work banks in channel E and
 the spectrum memories in channel C, which only the column joins, and the
 placer handles a fence only as one box. The legalizer also takes every
@@ -315,6 +324,78 @@ placement meets the clock after the setup repair stage (runs R6, G6 and T6
 in ``runs/``). Scan chains are stitched after placement, so shift paths play
 no part in the weighting.
 
+5.3 Spare cells
+---------------
+
+Spare cells in the base layers let a late logic fix be made by changing
+metal and vias only. They stand in clusters of the cells below, which cover
+the gates that most small fixes need (a missing enable, an inverted status
+bit, one more register, a buffer on a slow net) and match the cells that
+synthesis already chose for the design.
+
+.. table:: Contents of one spare cluster
+
+   ======================  =====  ==============================================
+   Cell                    Count  Reason
+   ======================  =====  ==============================================
+   ``sg13g2_inv_1``        2      inversion, and a pair for a small buffer
+   ``sg13g2_nand2_1``      1      the design's most common gate
+   ``sg13g2_nor2_1``       1      gating and enables
+   ``sg13g2_a21oi_1``      1      an extra term in a sum of products
+   ``sg13g2_o21ai_1``      1      an extra condition in a product of sums
+   ``sg13g2_mux2_1``       1      a select or a hold path
+   ``sg13g2_buf_4``        1      a slow net near the cluster, middle drive
+   ``sg13g2_sdfrbpq_1``    1      one more register, the design's flip-flop
+   ``sg13g2_tielo``        3      ties the cluster's 20 inputs, at most 8 each
+   ======================  =====  ==============================================
+
+A cluster is 12 cells and 42.72 um of one row. Every input of a spare is
+tied to one of its cluster's ``sg13g2_tielo`` cells, and every output is
+left open. A fix that needs a constant takes it from a tie cell, of which
+the design has over 8,000. The flip-flop is held in reset with its clock,
+data, scan data and scan enable low, so its output is a steady 0 in every
+mode and it is no clock sink. Spares are named
+``spare_<cluster>_<cell>_<n>`` (for example ``spare_017_nand2_0``) and
+their tie nets ``spare_<cluster>_tie_<n>``. Supplies are connected before
+the gates and tie cells are given ``dont_touch``, since the supply
+connection skips a ``dont_touch`` cell. No repair then resizes or removes
+them. The flip-flops are left free, because the clock tree builder stops on
+a ``dont_touch`` register.
+
+Clusters stand wherever rows hold logic: the column, the three full-width
+channels and the north band, never over a macro and never in the 40 um
+keep-out band on a macro's pin face. They are placed on a staggered grid
+of 260 um along the rows and 225 um across them, each point moved to the
+nearest free stretch of row. Points are then added where a sampled row
+site (every 20 um along every row) is still more than 150 um, in a straight
+line, from a cluster. The control units get more clusters: where a placed
+cell of the sequencer, the register file, the SPI target or capture (tie
+cells aside) is more than 100 um from a cluster, one is added near it.
+Clusters whose row lies in detection's fence join the fence. On the placed
+database of the spare trial this gave 108 clusters, 76 of them on the
+grid, 15 for reach and 17 near the control units, 19 of them in the fence,
+with every sampled site within 148.7 um of a cluster after legalization.
+That is 1,296 cells and 17,440 um2, about 1.7% of the placed cells and
+0.43% of the core. The count is above the usual 1% because the channels
+and column bands are narrow, and a cluster reaches less of a band than of
+an open area.
+
+Spares are added after global placement and scan stitching, so the global
+placement of the design's own cells stays as it is, and they are on no
+scan chain. They are legalized with the rest of the design by the first
+detailed placement, and later legalizations may move them by a few sites.
+
+A wire routed from a cluster to a fix is longer than the straight line,
+up to about 210 um at the edge of the reach. A gate fix on a path with
+margin is not hurt by that, but the cluster's buffer helps a slow net only
+where it stands within about 50 um of the net's driver; further away its
+own wire costs more than it saves. A used spare flip-flop stays off the
+scan chains, so the register it adds is not tested by scan, and it is
+clocked from the nearest clock tree leaf that drives fewer than 8 loads,
+or from the cluster's buffer made into a new leaf. No delay cell or diode
+is among the spares, so a hold or antenna fix cannot be made in metal
+alone.
+
 6. Checks
 =========
 
@@ -326,7 +407,12 @@ core edge, grid and fixed status of every macro, the width of the column
 in each band, that no fence reaches into a pin-face keep-out, that every
 cell of the detection fence lies inside it, and that the four chains hold
 every flip-flop, differ by at most one flop, and end on their scan output
-pads.
+pads. It also holds the spare cells to section 5.3: full clusters of the
+stated mix and names, every spare input on a tie cell of its own cluster
+with at most 8 loads, every output open, none over a macro, the fence's
+clusters inside it, every sampled row site within 150 um and every control
+unit cell within 100 um of a cluster (10 um allowed for legalization), and
+no spare flip-flop on a chain.
 
 7. Clock tree
 =============
@@ -561,12 +647,22 @@ setup is timed at the 40 ns test clock.
 Only new and resized cells are legalized. A cell counts as changed when its
 place, its master or the net on any of its pins differs from the record
 taken before the repair, so cells whose input pins the repair swapped are
-caught too. Before rerouting, the session times every scene again and stops
-if any of them ends worse than it began. The global router follows the
+caught too. The session prints its own estimate of every scene before and
+after the reroute, but does not act on it. The global router follows the
 repair incrementally, the wires of the changed nets and of the nets under
 the trunk's rule are removed, and the detailed router routes only the nets
 without wires, with every other wire kept. Antenna repair is run again
 where the new routes need it.
+
+Each round is judged on the sign-off's extraction. The round's database is
+extracted and timed by ``signoff run --only parasitics,slack,electrical``,
+as its start was, and ``flow/scripts/eco_judge.py`` compares the two
+reports. The round is dropped, and its start database kept in its place,
+if the negative part of any worst setup or hold slack of a mode and
+corner grows by more than 1 ps, if a slack item that passed fails, or
+if any slew, capacitance or fanout item has more pins over its limit. A
+report that lacks one of these figures stops the flow. The extraction of
+the kept database is the next round's start.
 
 The ECO of run E2 changed 462 cells and rerouted 234 nets. Timed on the
 sign-off's extraction, it took setup from -0.405 ns to -0.322 ns (the same

@@ -38,6 +38,26 @@ set bottom_target     Metal2
 set top_target        Metal5
 set grid_step         5
 
+# Spare clusters, distances in um. A cluster is full when it holds exactly
+# these cells, and legalization may move it by the tolerance.
+set spare_mix_target {
+    inv     sg13g2_inv_1     2
+    nand2   sg13g2_nand2_1   1
+    nor2    sg13g2_nor2_1    1
+    a21oi   sg13g2_a21oi_1   1
+    o21ai   sg13g2_o21ai_1   1
+    mux2    sg13g2_mux2_1    1
+    buf     sg13g2_buf_4     1
+    sdfrbpq sg13g2_sdfrbpq_1 1
+    tielo   sg13g2_tielo     3
+}
+set spare_reach_target   150.0
+set spare_control_target 100.0
+set spare_tolerance       10.0
+set spare_sample_step     20.0
+set spare_fanout_limit     8
+set spare_control_units  {sequencer registers spi capture}
+
 set pad_sides {
     west  {smp_clk smp_valid smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4]
            smp_data[5] smp_data[6] smp_data[7] smp_data[8] smp_data[9] smp_data[10]}
@@ -286,10 +306,16 @@ verdict "macro overlaps" [expr {$overlaps == 0}] "[llength $macros] macros"
 
 verdict "settings chain count" [expr {$scan_chains == $chain_target}] "$scan_chains chains"
 
+# Spare flops stand on no chain and are judged with the spares
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE" && [[$inst getMaster] findMTerm CLK] ne "NULL" &&
         [[$inst getMaster] findMTerm Q] ne "NULL"} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         lappend flops [$inst getName]
     }
 }
@@ -381,9 +407,252 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 verdict "chain balance" [expr {$longest - $shortest <= 1}] "$shortest to $longest flops"
 
-set missing [expr {[llength $flops] - [llength [lsort -unique $on_chains]]}]
-verdict "flops on chains" [expr {$missing == 0 && [llength $on_chains] == [llength $flops]}] \
-    "[llength $on_chains] of [llength $flops] flops"
+set chained_spares [lsearch -all -inline $on_chains spare_*]
+set chained [lsearch -all -inline -not $on_chains spare_*]
+set missing [expr {[llength $flops] - [llength [lsort -unique $chained]]}]
+verdict "flops on chains" [expr {$missing == 0 && [llength $chained] == [llength $flops]}] \
+    "[llength $chained] of [llength $flops] flops, $spare_flops spare flops left out"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+set spare_masters [dict create]
+set cluster_size 0
+foreach {kind master count} $spare_mix_target {
+    dict set spare_masters $kind $master
+    incr cluster_size $count
+}
+
+# Cells by cluster number, from their names
+set spares {}
+set clusters [dict create]
+set misnamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    lappend spares $inst
+    if {![regexp {^spare_([0-9]{3})_([a-z0-9]+)_[0-9]+$} $name - number kind] ||
+        ![dict exists $spare_masters $kind] || [dict get $spare_masters $kind] ne [[$inst getMaster] getName]} {
+        incr misnamed
+        continue
+    }
+    dict lappend clusters $number $inst
+}
+
+set full {}
+set incomplete 0
+foreach number [lsort [dict keys $clusters]] {
+    set members [dict get $clusters $number]
+    set kinds [lmap inst $members {lindex [split [$inst getName] _] 2}]
+    set complete 1
+    foreach {kind master count} $spare_mix_target {
+        if {[llength [lsearch -all -exact $kinds $kind]] != $count} {
+            set complete 0
+        }
+    }
+    if {!$complete || [llength $members] != $cluster_size} {
+        incr incomplete
+        continue
+    }
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend full [list [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
+}
+set cluster_count [dict size $clusters]
+set last_number [lindex [lsort [dict keys $clusters]] end]
+set numbered [expr {$cluster_count > 0 && $last_number eq [format %03d [expr {$cluster_count - 1}]]}]
+verdict "spare clusters" [expr {$cluster_count > 0 && $incomplete == 0 && $numbered}] \
+    [expr {$cluster_count > 0 ? "$cluster_count clusters numbered 000 to $last_number, $incomplete not full" : "no clusters"}]
+
+set spare_area 0.0
+foreach inst $spares {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+verdict "spare cells" [expr {[llength $spares] > 0 && $misnamed == 0 && [llength $spares] == $cluster_count * $cluster_size}] \
+    [format "%d cells (%d a cluster), %.0f um2, %d misnamed" [llength $spares] $cluster_size $spare_area $misnamed]
+
+# Every input is tied low by a tie cell of its own cluster, and every output
+# is open apart from the ties' own
+set inputs 0
+set untied {}
+set outputs 0
+set driven {}
+set worst_fanout 0
+set tie_nets 0
+foreach inst $spares {
+    set kind [lindex [split [$inst getName] _] 2]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            if {$kind eq "tielo"} {
+                if {$net ne "NULL"} {
+                    incr tie_nets
+                    set worst_fanout [expr {max($worst_fanout, [llength [$net getITerms]] - 1 + [llength [$net getBTerms]])}]
+                }
+                continue
+            }
+            incr outputs
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                lappend driven [$inst getName]/[[$iterm getMTerm] getName]
+            }
+            continue
+        }
+        incr inputs
+        set drivers {}
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            foreach other [$net getITerms] {
+                if {[$other getIoType] eq "OUTPUT"} {
+                    lappend drivers [[$other getInst] getName]
+                }
+            }
+        }
+        set cluster [lindex [split [$inst getName] _] 1]
+        set tied [expr {[llength $drivers] == 1 && [string match "spare_${cluster}_tielo_*" [lindex $drivers 0]]}]
+        if {!$tied} {
+            lappend untied [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+verdict "spare inputs tied" [expr {$inputs > 0 && [llength $untied] == 0}] \
+    "$inputs inputs, [llength $untied] not on a tielo of their cluster [lrange $untied 0 4]"
+verdict "spare outputs open" [expr {$outputs > 0 && [llength $driven] == 0}] \
+    "$outputs outputs, [llength $driven] connected [lrange $driven 0 4]"
+verdict "spare tie fanout" [expr {$tie_nets > 0 && $worst_fanout <= $spare_fanout_limit}] \
+    "$tie_nets tie nets, largest fanout $worst_fanout, limit $spare_fanout_limit"
+
+set over_macros {}
+foreach inst $spares {
+    foreach macro $macros {
+        if {[boxes_overlap [$inst getBBox] [$macro getBBox]]} {
+            lappend over_macros [$inst getName]
+        }
+    }
+}
+verdict "spares over macros" [expr {[llength $spares] > 0 && [llength $over_macros] == 0}] \
+    "[llength $spares] cells, [llength $over_macros] over a macro [lrange $over_macros 0 4]"
+
+# A cluster stands wholly inside detection's fence, with all its cells in
+# the fence's group, or wholly outside it
+set fence_boxes {}
+set fence_group NULL
+foreach region [$block getRegions] {
+    if {[$region getName] eq "detect_fence"} {
+        set fence_boxes [$region getBoundaries]
+        set fence_group [lindex [$region getGroups] 0]
+    }
+}
+set fenced_clusters 0
+set split_clusters {}
+dict for {number members} $clusters {
+    set states {}
+    foreach inst $members {
+        set box [$inst getBBox]
+        set inside 0
+        set touches 0
+        foreach fence $fence_boxes {
+            if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] &&
+                [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+                set inside 1
+            }
+            if {[boxes_overlap $box $fence]} {
+                set touches 1
+            }
+        }
+        set member [expr {$fence_group ne "NULL" && [$inst getGroup] eq $fence_group}]
+        if {$member && $inside} {
+            lappend states in
+        } elseif {!$member && !$touches} {
+            lappend states out
+        } else {
+            lappend states stray
+        }
+    }
+    set states [lsort -unique $states]
+    if {$states eq "in"} {
+        incr fenced_clusters
+    } elseif {$states ne "out"} {
+        lappend split_clusters $number
+    }
+}
+verdict "spares in fence" [expr {$fence_group ne "NULL" && $cluster_count > 0 && [llength $split_clusters] == 0}] \
+    "$fenced_clusters clusters inside detect_fence, [llength $split_clusters] across its edge or out of its group $split_clusters"
+
+# Row sites sampled along every row, ends included, against the centres of
+# the full clusters
+proc nearest_spare {x y} {
+    global full
+    set best inf
+    foreach center $full {
+        set best [expr {min($best, hypot([lindex $center 0] - $x, [lindex $center 1] - $y))}]
+    }
+    return $best
+}
+
+set worst_site 0.0
+set worst_at {}
+set sites 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y  [expr {[um [$box yMin]] + [um [$box dy]] / 2.0}]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set xs {}
+    for {set x $x0} {$x < $x1} {set x [expr {$x + $spare_sample_step}]} {
+        lappend xs $x
+    }
+    foreach x [concat $xs $x1] {
+        incr sites
+        set distance [nearest_spare $x $y]
+        if {$distance > $worst_site} {
+            set worst_site $distance
+            set worst_at [format "(%.0f, %.0f)" $x $y]
+        }
+    }
+}
+verdict "spare reach" [expr {[llength $full] > 0 && $worst_site <= $spare_reach_target + $spare_tolerance}] \
+    [format "%d row sites, farthest %.1f um from a full cluster at %s, limit %.0f + %.0f" \
+        $sites $worst_site $worst_at $spare_reach_target $spare_tolerance]
+
+# Tie cells are left out, as in the flow
+set worst_control 0.0
+set worst_cell ""
+set control_cells 0
+foreach inst [$block getInsts] {
+    set parts [split [$inst getName] .]
+    if {[lindex $parts 0] ne "core" || [lindex $parts 1] ni $spare_control_units || [$inst isBlock] ||
+        [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr control_cells
+    set box [$inst getBBox]
+    set distance [nearest_spare [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+    if {$distance > $worst_control} {
+        set worst_control $distance
+        set worst_cell [$inst getName]
+    }
+}
+verdict "spare control reach" [expr {[llength $full] > 0 && $control_cells > 0 && $worst_control <= $spare_control_target + $spare_tolerance}] \
+    [format "%d cells of %s, farthest %.1f um (%s), limit %.0f + %.0f" \
+        $control_cells $spare_control_units $worst_control $worst_cell $spare_control_target $spare_tolerance]
+
+verdict "spares off chains" [expr {$spare_flops > 0 && [llength $chained_spares] == 0}] \
+    "$spare_flops spare flops, [llength $chained_spares] on a chain [lrange $chained_spares 0 4]"
 
 # -----------------------------------------------------------------------------
 # Result

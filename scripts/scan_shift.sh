@@ -40,10 +40,14 @@ for chain in 0 1 2 3; do
     lengths+=("+length$chain=$length")
 done
 
-# Every scan flop must be on a chain
-scan_flops=$(grep -cE '^ *sg13g2_sdfrbpq?_[0-9]+ ' "$NETLIST" || true)
+# Every scan flop must be on a chain, except the spare flops, which are
+# tied off and left out by name
+flop_pattern='^ *sg13g2_sdfrbpq?_[0-9]+ '
+spare_pattern='^ *sg13g2_sdfrbpq?_[0-9]+ +\\?spare_[0-9]+_'
+spare_flops=$(grep -cE "$spare_pattern" "$NETLIST" || true)
+scan_flops=$(grep -E "$flop_pattern" "$NETLIST" | grep -cvE "$spare_pattern" || true)
 stitched=$(( ${lengths[0]#*=} + ${lengths[1]#*=} + ${lengths[2]#*=} + ${lengths[3]#*=} ))
-echo "scan flops in netlist: $scan_flops, stitched: $stitched"
+echo "scan flops in netlist: $scan_flops, stitched: $stitched, spare flops left out: $spare_flops"
 if [ "$scan_flops" -ne "$stitched" ]; then
     echo "SCAN FAIL: $scan_flops scan flops, $stitched on chains" >&2
     exit 1

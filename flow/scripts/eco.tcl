@@ -335,7 +335,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-join_fences $block
+join_fences $block eco
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -346,8 +346,9 @@ check_placement -verbose
 # Timing before rerouting
 # -----------------------------------------------------------------------------
 
-# A round may end no worse than it began, in either mode at either corner,
-# so it stops here, before the reroute, if the estimate says otherwise
+# The estimate times a changed net as a straight wire and can disagree with
+# the extraction either way, so it is only printed. The round is judged on
+# the sign-off's extraction of its database after the reroute.
 set slack_tolerance 0.001
 
 set changed_nets [changed_nets $block $record]
@@ -355,8 +356,8 @@ estimate_nets $changed_nets
 puts "ECO: [llength [changed_cells $block $record]] cells and [dict size $changed_nets] nets changed"
 
 set losses [timing_losses $timing_before [timing_summary] $slack_tolerance]
-if {[llength $losses] > 0} {
-    error "the repair leaves timing worse than it found it: [join $losses {; }]"
+foreach loss $losses {
+    puts "ECO estimate before the reroute: $loss"
 }
 
 # -----------------------------------------------------------------------------
@@ -405,8 +406,8 @@ puts "Router violations: $violations, antenna violations: $antennas"
 
 write_db $::env(OUT_DIR)/$::env(ECO).odb
 
-if {[llength $losses] > 0} {
-    error "the routed ECO leaves timing worse than it found it: [join $losses {; }]"
+foreach loss $losses {
+    puts "ECO estimate after the reroute: $loss"
 }
 if {$violations > 0} {
     error "the ECO route left $violations violations, see $::env(OUT_DIR)/$::env(ECO)_drc.rpt"

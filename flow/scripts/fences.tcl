@@ -121,8 +121,11 @@ proc create_fences {block} {
 # belong to no group, and the legalizer would move one that stands inside a
 # fence out of it, or fail where no free site lies within its reach. Each
 # joins the fence that it stands in. One that stands over a macro or a
-# keep-out joins the fence of most of its neighbours.
-proc join_fences {block} {
+# keep-out joins the fence of most of its neighbours. With no fenced
+# neighbour it is moved across to the column in the stages up to routing,
+# and only to the nearest edge of what it stands on in an ECO round, where
+# the column can lie far from its pins.
+proc join_fences {block {stage placement}} {
     set regions [$block getRegions]
     set obstacles {}
     foreach inst [$block getInsts] {
@@ -137,6 +140,7 @@ proc join_fences {block} {
     set joined 0
     set voted  0
     set moved  0
+    set beside 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
             continue
@@ -191,6 +195,12 @@ proc join_fences {block} {
 
         # An unfenced cell over a macro can be out of the legalizer's reach
         # of any free row, so it moves across to the column at its height
+        if {$stage eq "eco"} {
+            set x [edge_beside [$block getCoreArea] $box $x]
+            $inst setLocation $x $y
+            incr beside
+            continue
+        }
         set core [$block getCoreArea]
         set x [expr {([$core xMin] + [$core xMax]) / 2}]
         $inst setLocation $x $y
@@ -203,7 +213,22 @@ proc join_fences {block} {
         }
         incr moved
     }
-    puts "Fences joined: $joined cells by position, $voted over macros or keep-outs by their neighbours, $moved moved to the column"
+    puts "Fences joined: $joined cells by position, $voted over macros or keep-outs by their neighbours, $moved moved to the column, $beside moved beside a macro or keep-out"
+}
+
+# The x just outside the nearer west or east edge of a box that lies inside
+# the core, so that the legalizer finds rows beside it
+proc edge_beside {core box x} {
+    set margin 2000
+    set west [expr {[$box xMin] - $margin}]
+    set east [expr {[$box xMax] + $margin}]
+    if {$west < [$core xMin]} {
+        return $east
+    }
+    if {$east > [$core xMax] || $x - [$box xMin] < [$box xMax] - $x} {
+        return $west
+    }
+    return $east
 }
 
 # Legalization that keeps the database for inspection when it fails

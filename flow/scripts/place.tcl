@@ -24,6 +24,12 @@ source [file dirname [info script]]/scan_chains.tcl
 global_connect
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/spares.tcl
+
+# -----------------------------------------------------------------------------
 # Electrical repair and legalization
 # -----------------------------------------------------------------------------
 
@@ -39,10 +45,38 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Spare flops have their clock tied low, so the timer lists them as
+# unclocked registers. Only lines that name a pin of a spare are dropped,
+# with a heading whose every line was one, so anything else still fails.
+proc without_spares {path} {
+    set kept    {}
+    set dropped 0
+    set section {}
+    set report [open $path]
+    foreach line [concat [split [string trimright [read $report] "\n"] "\n"] [list ""]] {
+        if {$line eq "" || ![string is space [string index $line 0]]} {
+            set items [lrange $section 1 end]
+            set left  [lsearch -all -inline -not -regexp $items {^\s+spare_[0-9]+_[a-z0-9]+_[0-9]+/\S+$}]
+            incr dropped [expr {[llength $items] - [llength $left]}]
+            if {[llength $section] > 0 && ([llength $left] > 0 || [llength $items] == 0)} {
+                lappend kept [lindex $section 0] {*}$left
+            }
+            set section {}
+        }
+        if {$line ne ""} {
+            lappend section $line
+        }
+    }
+    close $report
+    return [list $kept $dropped]
+}
+
 set setup_report $::env(OUT_DIR)/check_setup.txt
 check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks > $setup_report
-if {[file size $setup_report] > 0} {
-    error "check_setup found problems, see $setup_report"
+lassign [without_spares $setup_report] problems dropped
+puts "check_setup: $dropped lines on spare cells left out"
+if {[llength $problems] > 0} {
+    error "check_setup found problems, see $setup_report: [lrange $problems 0 9]"
 }
 
 # The timer calls an endpoint unconstrained when its only start is an input
@@ -66,13 +100,13 @@ proc fed_by_input_pad {pin} {
 set endpoint_report $::env(OUT_DIR)/unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $endpoint_report
 set unconstrained {}
-set report [open $endpoint_report]
-foreach line [split [read $report] "\n"] {
+lassign [without_spares $endpoint_report] lines dropped
+puts "Unconstrained endpoints: $dropped on spare cells left out"
+foreach line $lines {
     if {[string match "  *" $line] && ![fed_by_input_pad [get_pins [string trim $line]]]} {
         lappend unconstrained [string trim $line]
     }
 }
-close $report
 if {[llength $unconstrained] > 0} {
     error "unconstrained endpoints: [lrange $unconstrained 0 9]"
 }
