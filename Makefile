@@ -110,7 +110,7 @@ place:     $(PNR)/4_place.odb
 resize:    $(PNR)/5_resize.odb
 cts:       $(PNR)/6_cts.odb
 route:     $(PNR)/8_route.odb
-eco:       $(PNR)/9_eco2.odb
+eco:       $(PNR)/9_eco3.odb
 finish:    $(FINAL)/teesta_acq.odb
 gds:       $(FINAL)/teesta_acq.gds
 
@@ -149,9 +149,9 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 # the database before it, in the functional and shift modes together, and
 # reroutes only the nets that it changed. The round's result is extracted
 # and timed by the sign-off in turn, and a round that leaves any slack,
-# slew, capacitance or fanout figure worse is dropped for its start. A
-# second round follows on the first one's extraction, since the rerouted
-# nets can take a longer way than the repair estimated. A sign-off run
+# slew, capacitance or fanout figure worse is dropped for its start. Two
+# more rounds follow, each on the extraction of the one before, since the
+# rerouted nets can take a longer way than the repair estimated. A sign-off run
 # ends in FAIL (exit 1) while timing still fails, so only a higher status
 # stops here, and eco_judge.py fails on a report that lacks a figure.
 define extract
@@ -183,6 +183,9 @@ $(PNR)/9_eco.odb: $(PNR)/8_route.odb $(STAMPS)/eco.sha
 $(PNR)/9_eco2.odb: $(PNR)/9_eco.odb
 	$(call eco_round,9_eco,9_eco2)
 
+$(PNR)/9_eco3.odb: $(PNR)/9_eco2.odb
+	$(call eco_round,9_eco2,9_eco3)
+
 # -----------------------------------------------------------------------------
 # Final views and GDS
 # -----------------------------------------------------------------------------
@@ -190,7 +193,7 @@ $(PNR)/9_eco2.odb: $(PNR)/9_eco.odb
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(FINAL)/teesta_acq.odb: $(PNR)/9_eco2.odb $(STAMPS)/finish.sha
+$(FINAL)/teesta_acq.odb: $(PNR)/9_eco3.odb $(STAMPS)/finish.sha
 	mkdir -p $(FINAL)
 	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(FINAL) \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log; exit $${PIPESTATUS[0]}
@@ -269,3 +272,71 @@ image_units: $(FINAL)/teesta_acq.odb
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(ORFS)
+
+# -----------------------------------------------------------------------------
+# Metal-only ECO
+# -----------------------------------------------------------------------------
+
+# The patch is applied to a copy of the RTL, which is synthesized with the
+# project's settings in its own ORFS work area. The change is then made on
+# ECO_METAL_START with its spare cells, on metal and vias only.
+ECO_METAL         := $(BUILD)/eco_metal
+ECO_METAL_PATCH   ?= eco/irq_overrun.patch
+ECO_METAL_START   ?= $(FINAL)/teesta_acq.odb
+ECO_METAL_NETLIST := $(ECO_METAL)/synth/teesta_acq.v
+
+.PHONY: eco_metal eco_metal_synth
+
+eco_metal_synth: $(ECO_METAL_NETLIST)
+
+$(ECO_METAL)/design.json: design.json $(ECO_METAL_PATCH) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_METAL)/rtl
+	mkdir -p $(ECO_METAL)
+	cp -r rtl $(ECO_METAL)/rtl
+	patch -p1 -d $(ECO_METAL) < $(ECO_METAL_PATCH)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_METAL) $@
+
+$(ECO_METAL_NETLIST): $(ECO_METAL)/design.json flow/config.mk constraints/func.sdc
+	mkdir -p $(@D)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(CURDIR)/$(ECO_METAL)/orfs NUM_CORES=$(THREADS) \
+	    VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))' | \
+	        sed 's|[^ ]*|$(CURDIR)/&|g')" synth
+	cp $(ECO_METAL)/orfs/results/ihp-sg13g2/teesta_acq/base/1_2_yosys.v $@
+	cp $(ECO_METAL)/orfs/reports/ihp-sg13g2/teesta_acq/base/synth_stat.txt $(@D)/synth_stat.txt
+
+ECO_METAL_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                     $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'), \
+                         $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+$(ECO_METAL)/eco_metal_changes.tcl: $(NETLIST) $(ECO_METAL_NETLIST) flow/scripts/eco_metal_cones.py
+	python3 flow/scripts/eco_metal_cones.py --old $(NETLIST) --new $(ECO_METAL_NETLIST) \
+	    --liberty $(ECO_METAL_LIBERTY) --out $@ 2>&1 | tee $(ECO_METAL)/eco_metal_cones.log; exit $${PIPESTATUS[0]}
+
+$(ECO_METAL)/eco_metal_edit.def: $(ECO_METAL_START) $(ECO_METAL)/eco_metal_changes.tcl flow/scripts/eco_metal.tcl
+	DATABASE=$(ECO_METAL_START) CHANGES=$(ECO_METAL)/eco_metal_changes.tcl OUT_DIR=$(ECO_METAL) \
+	    $(OPENROAD) flow/scripts/eco_metal.tcl 2>&1 | tee $(ECO_METAL)/eco_metal_edit.log; exit $${PIPESTATUS[0]}
+
+$(ECO_METAL)/eco_metal_route.def: $(ECO_METAL)/eco_metal_edit.def flow/scripts/eco_metal_route.tcl flow/settings.tcl
+	DEF=$< NETS=$(ECO_METAL)/eco_metal_nets.txt OUT_DIR=$(ECO_METAL) \
+	    $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(ECO_METAL)/eco_metal_route.log; exit $${PIPESTATUS[0]}
+
+# Only the changed nets come from the route session. The comparison fails
+# if any other net, cell or supply wire differs from the start.
+$(ECO_METAL)/teesta_acq.odb: $(ECO_METAL)/eco_metal_route.def flow/scripts/eco_metal_def.py flow/scripts/eco_metal_finish.tcl
+	python3 flow/scripts/eco_metal_def.py splice --edited $(ECO_METAL)/eco_metal_edit.def --routed $< \
+	    --nets $(ECO_METAL)/eco_metal_routed.txt --out $(ECO_METAL)/eco_metal_spliced.def
+	DEF=$(ECO_METAL)/eco_metal_spliced.def NETS=$(ECO_METAL)/eco_metal_routed.txt OUT_DIR=$(ECO_METAL) \
+	    $(OPENROAD) flow/scripts/eco_metal_finish.tcl 2>&1 | tee $(ECO_METAL)/eco_metal_finish.log; exit $${PIPESTATUS[0]}
+	python3 flow/scripts/eco_metal_def.py compare --before $(ECO_METAL_START:.odb=.def) --after $(ECO_METAL)/teesta_acq.def \
+	    --nets $(ECO_METAL)/eco_metal_routed.txt 2>&1 | tee $(ECO_METAL)/eco_metal_compare.log; exit $${PIPESTATUS[0]}
+
+# The GDS goes through the project's own recipe, pointed at this folder
+eco_metal: $(ECO_METAL)/teesta_acq.odb
+	if [ ! $(ECO_METAL)/teesta_acq.gds -nt $(ECO_METAL)/teesta_acq.odb ]; then \
+	    rm -f $(ECO_METAL)/teesta_acq.gds; \
+	    $(MAKE) FINAL=$(ECO_METAL) -o $(ECO_METAL)/teesta_acq.odb $(ECO_METAL)/teesta_acq.gds; \
+	fi

@@ -670,7 +670,13 @@ six endpoints), fast-corner hold from -0.044 ns to passing, scan-input hold
 from -2.06 ns to -0.029 ns on one endpoint, and slew from 9 pins to 2. The
 repair's own estimate had shown setup met. The rerouted nets took a longer
 way than the estimate, so the flow runs a second round on the first
-round's extraction.
+round's extraction. Run F1, the first with spare cells, ended its second
+round with one hold endpoint at -0.007 ns at the fast corner
+(``spectrum_composite.read_data[20]`` to the scan data input of
+``multiply.high_im[24]``). The round's hold repair started from that
+endpoint at -0.007 ns and ended with no cell added and +0.020 ns on its
+estimate, which the extraction did not confirm.
+The flow therefore runs a third round on the second one's extraction.
 
 9. Final views
 ==============
