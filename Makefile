@@ -110,7 +110,7 @@ place:     $(PNR)/4_place.odb
 resize:    $(PNR)/5_resize.odb
 cts:       $(PNR)/6_cts.odb
 route:     $(PNR)/8_route.odb
-eco:       $(PNR)/9_eco3.odb
+eco:       $(PNR)/9_eco4.odb
 finish:    $(FINAL)/teesta_acq.odb
 gds:       $(FINAL)/teesta_acq.gds
 
@@ -149,7 +149,7 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 # the database before it, in the functional and shift modes together, and
 # reroutes only the nets that it changed. The round's result is extracted
 # and timed by the sign-off in turn, and a round that leaves any slack,
-# slew, capacitance or fanout figure worse is dropped for its start. Two
+# slew, capacitance or fanout figure worse is dropped for its start. Three
 # more rounds follow, each on the extraction of the one before, since the
 # rerouted nets can take a longer way than the repair estimated. A sign-off run
 # ends in FAIL (exit 1) while timing still fails, so only a higher status
@@ -160,7 +160,7 @@ define extract
 endef
 
 define eco_round
-	ECO=$(2)_trial DATABASE=$(PNR)/$(1).odb SDC=constraints/func.sdc SCAN_SDC=constraints/scan.sdc OUT_DIR=$(PNR) \
+	$(3) ECO=$(2)_trial DATABASE=$(PNR)/$(1).odb SDC=constraints/func.sdc SCAN_SDC=constraints/scan.sdc OUT_DIR=$(PNR) \
 	    SPEF_DIR=$(PNR)/$(1)_extracted/parasitics \
 	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/$(2).log; exit $${PIPESTATUS[0]}
 	$(call extract,$(2)_trial,$(2)_trial_extracted)
@@ -186,6 +186,11 @@ $(PNR)/9_eco2.odb: $(PNR)/9_eco.odb
 $(PNR)/9_eco3.odb: $(PNR)/9_eco2.odb
 	$(call eco_round,9_eco2,9_eco3)
 
+# The last round puts a delay cell in front of each hold endpoint that still
+# fails on the extraction and that its repair left alone
+$(PNR)/9_eco4.odb: $(PNR)/9_eco3.odb
+	$(call eco_round,9_eco3,9_eco4,ECO_HOLD_DELAYS=1)
+
 # -----------------------------------------------------------------------------
 # Final views and GDS
 # -----------------------------------------------------------------------------
@@ -193,7 +198,7 @@ $(PNR)/9_eco3.odb: $(PNR)/9_eco2.odb
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(FINAL)/teesta_acq.odb: $(PNR)/9_eco3.odb $(STAMPS)/finish.sha
+$(FINAL)/teesta_acq.odb: $(PNR)/9_eco4.odb $(STAMPS)/finish.sha
 	mkdir -p $(FINAL)
 	DATABASE=$< SDC=constraints/func.sdc OUT_DIR=$(FINAL) \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log; exit $${PIPESTATUS[0]}
@@ -320,9 +325,21 @@ $(ECO_METAL)/eco_metal_edit.def: $(ECO_METAL_START) $(ECO_METAL)/eco_metal_chang
 	DATABASE=$(ECO_METAL_START) CHANGES=$(ECO_METAL)/eco_metal_changes.tcl OUT_DIR=$(ECO_METAL) \
 	    $(OPENROAD) flow/scripts/eco_metal.tcl 2>&1 | tee $(ECO_METAL)/eco_metal_edit.log; exit $${PIPESTATUS[0]}
 
+# A held net that a changed net's route runs into is released and routed
+# again in the next attempt, up to ECO_METAL_ATTEMPTS routes in all
+ECO_METAL_ATTEMPTS ?= 3
+
 $(ECO_METAL)/eco_metal_route.def: $(ECO_METAL)/eco_metal_edit.def flow/scripts/eco_metal_route.tcl flow/settings.tcl
-	DEF=$< NETS=$(ECO_METAL)/eco_metal_nets.txt OUT_DIR=$(ECO_METAL) \
-	    $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(ECO_METAL)/eco_metal_route.log; exit $${PIPESTATUS[0]}
+	rm -f $(ECO_METAL)/eco_metal_release.txt
+	for attempt in $$(seq $(ECO_METAL_ATTEMPTS)); do \
+	    DEF=$< NETS=$(ECO_METAL)/eco_metal_nets.txt OUT_DIR=$(ECO_METAL) RELEASE_NETS=$(ECO_METAL)/eco_metal_release.txt \
+	        $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(ECO_METAL)/eco_metal_route_$$attempt.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] && exit 0; \
+	    [ -s $(ECO_METAL)/eco_metal_route_drc.rpt ] || exit 1; \
+	    python3 flow/scripts/eco_metal_def.py release --report $(ECO_METAL)/eco_metal_route_drc.rpt \
+	        --nets $(ECO_METAL)/eco_metal_routed.txt --out $(ECO_METAL)/eco_metal_release.txt || exit 1; \
+	done; \
+	exit 1
 
 # Only the changed nets come from the route session. The comparison fails
 # if any other net, cell or supply wire differs from the start.

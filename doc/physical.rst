@@ -675,8 +675,14 @@ round with one hold endpoint at -0.007 ns at the fast corner
 (``spectrum_composite.read_data[20]`` to the scan data input of
 ``multiply.high_im[24]``). The round's hold repair started from that
 endpoint at -0.007 ns and ended with no cell added and +0.020 ns on its
-estimate, which the extraction did not confirm.
-The flow therefore runs a third round on the second one's extraction.
+estimate, which the extraction did not confirm. Run F2's third round did
+the same. The flow therefore runs a fourth and last round in which every
+hold endpoint that fails on the extraction, and whose net the repair left
+alone, gets one ``sg13g2_dlygate4sd3_1`` in front of it, unless its setup
+slack is under 1 ns. Tried on run F2's database, that round put one delay
+cell in front of ``high_im[24]``, and the extraction then found hold met
+by +0.023 ns at the fast corner in both modes, setup unchanged at +0.170 ns
+and every slack, slew, capacitance and fanout item passing.
 
 9. Final views
 ==============

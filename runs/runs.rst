@@ -64,6 +64,12 @@ the stage does not give.
    E3    2bdb115     final       +0.002      0.0         +0.008     -         -    -               E3_detour_eco
    E4    eec18ad     final       +0.002      0.0         +0.008     -         -    51.9% of 2,015  E3_detour_eco
    E5    6f2936c     final       +0.002      0.0         +0.008     -         -    51.9% of 2,015  E5_release_clone
+   F1    3a2f9b7     placement   -1.14       -8.04       -          -         -    -               F_spare_cells
+   F1    3a2f9b7     global rt   -0.30       -1.07       +0.03      0         -    -               F_spare_cells
+   F1    3a2f9b7     detail rt   -0.242      -           -0.043     -         0    -               F_spare_cells
+   F1    3a2f9b7     ECO 1       +0.112      -           -0.0065    -         0    -               F_spare_cells
+   F1    3a2f9b7     ECO 2       +0.148      -           -0.0070    -         0    -               F_spare_cells
+   F2    894e68b     ECO 3       +0.170      -           -0.0070    -         0    52.3% of 2,015  F_spare_cells
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
@@ -87,6 +93,13 @@ Its hold column gives the worst hold of both modes at every corner.
 
 Run E5 is ``make signoff`` from a clean clone of commit 6f2936c, from
 synthesis; its final DEF and netlist equal run E4's byte for byte.
+
+Run F1 is ``make signoff`` from a clean clone of commit 3a2f9b7, the first
+with spare cells, stopped during its GDS stage after two ECO rounds. Run F2
+continues it in the same clone with commit 894e68b, whose third ECO round
+starts from F1's second. Their hold column is the fast corner's in func,
+and their ECO figures are the sign-off's extraction of each round's
+database.
 
 T6 is run P6 again with timing-driven global placement, from the same
 floorplan, scan and power grid database. Its placement script became the

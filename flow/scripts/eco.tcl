@@ -137,6 +137,21 @@ report_worst_slack -min -digits 3
 
 set record [record_cells $block]
 
+# Hold endpoints that fail on the extraction, timed before anything changes
+set extracted_hold_misses {}
+foreach scene $scenes {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [get_property $end endpoint]
+        if {![sta::Pin_is_top_level_port $pin]} {
+            lappend extracted_hold_misses [get_full_name $pin]
+        }
+    }
+}
+sta::set_cmd_scene [sta::find_scene slow]
+set extracted_hold_misses [lsort -unique $extracted_hold_misses]
+puts "ECO: [llength $extracted_hold_misses] hold endpoints fail on the extraction"
+
 # On run C the ECO left two trunk nets open at their buffer pins, although
 # no trunk cell had changed, so the trunk is held out of the repair
 set_dont_touch [get_cells clock_trunk_*]
@@ -314,6 +329,38 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 }
 
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Runs F1 and F2 read +0.020 ns after the hold repair of their second and
+# third rounds at an endpoint that the extraction then found 0.007 ns short,
+# with no cell added in front of it. In the last round (ECO_HOLD_DELAYS), an
+# endpoint that failed on the extraction and whose net the repair left
+# alone therefore gets one delay cell in front of it, where its setup slack
+# can take the cell's delay.
+set eco_delay_setup_room 1.0
+set changed_before_delay [changed_nets $block $record]
+if {![info exists ::env(ECO_HOLD_DELAYS)]} {
+    set extracted_hold_misses {}
+}
+foreach name $extracted_hold_misses {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $changed_before_delay [get_full_name $net]]} {
+        continue
+    }
+    set setup_paths [find_timing_paths -to $pin -path_delay max]
+    if {[llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < $eco_delay_setup_room} {
+        puts [format "Hold on the extraction: %s left, setup slack %.3f ns" $name \
+                  [get_property [lindex $setup_paths 0] slack]]
+        continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    insert_buffer -buffer_cell $delay_master -net [get_full_name $net] -load_pins $pin \
+        -location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}] \
+        -buffer_name hold_delay_$delay_count -net_name hold_delay_${delay_count}_net
+    incr delay_count
+    puts [format "Hold on the extraction: %s gets a delay cell, now %.3f ns on the estimate" $name \
+              [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]]
+}
 global_connect
 
 # -----------------------------------------------------------------------------

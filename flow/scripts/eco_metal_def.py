@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -115,6 +116,24 @@ def compare(arguments):
         sys.exit("eco_metal_def: " + "; ".join(failures))
 
 
+def release(arguments):
+    routed = set(open(arguments.nets).read().split())
+    held = set()
+    for line in open(arguments.report):
+        if line.strip().startswith("srcs:"):
+            for source in line.split()[1:]:
+                if source.startswith("net:") and source[4:] not in routed:
+                    held.add(source[4:])
+    earlier = set()
+    if os.path.exists(arguments.out):
+        earlier = set(open(arguments.out).read().split())
+    if not held - earlier:
+        sys.exit("eco_metal_def: no held net left to release for the violations in " + arguments.report)
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(sorted(held | earlier)) + "\n")
+    print(f"eco_metal_def: releasing {len(held - earlier)} more held nets: {' '.join(sorted(held - earlier))}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -127,8 +146,12 @@ def main():
     command.add_argument("--before", required=True)
     command.add_argument("--after", required=True)
     command.add_argument("--nets", required=True)
+    command = commands.add_parser("release")
+    command.add_argument("--report", required=True)
+    command.add_argument("--nets", required=True)
+    command.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    {"splice": splice, "compare": compare}[arguments.command](arguments)
+    {"splice": splice, "compare": compare, "release": release}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -117,6 +117,19 @@ if {[info exists ::env(RELEASE)]} {
     }
 }
 
+# RELEASE_NETS names a file of held nets that a route before this one left
+# in a violation with a changed net. They are routed again as well.
+set release_names [dict create]
+if {[info exists ::env(RELEASE_NETS)] && [file exists $::env(RELEASE_NETS)]} {
+    set file [open $::env(RELEASE_NETS)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name ne ""} {
+            dict set release_names $name 1
+        }
+    }
+    close $file
+}
+
 proc near_release {swire boxes} {
     foreach sbox [$swire getWires] {
         foreach box $boxes {
@@ -179,7 +192,8 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
     $net clearGuides
-    if {[llength $release_boxes] > 0 && [$net getNonDefaultRule] eq "NULL" && [near_release $swire $release_boxes]} {
+    if {[$net getNonDefaultRule] eq "NULL" && ([dict exists $release_names [$net getName]] ||
+        ([llength $release_boxes] > 0 && [near_release $swire $release_boxes]))} {
         odb::dbSWire_destroy $swire
         lappend released [$net getName]
         continue
@@ -190,8 +204,8 @@ foreach net [$block getNets] {
 foreach name $released {
     dict set changed $name 1
 }
-if {[info exists ::env(RELEASE)]} {
-    puts "Released: [llength $released] nets near the changed cells: $released"
+if {[info exists ::env(RELEASE)] || [dict size $release_names] > 0} {
+    puts "Released: [llength $released] nets near the changed cells or named: $released"
 }
 puts "Held: $held nets, $shapes shapes as special wires"
 
@@ -215,6 +229,15 @@ global_route -verbose
 # the router stops after 16 passes instead of 64
 detailed_route -output_drc $::env(OUT_DIR)/eco_metal_route_drc.rpt -droute_end_iter 16 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+
+# No diode can be added in a metal-only change, so a routed net that breaks
+# the antenna rules gets jumpers to a higher layer and is routed again. The
+# held nets are special wiring, which the check does not count.
+for {set round 0} {$round < 3 && $violations == 0 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -jumper_only
+    detailed_route -output_drc $::env(OUT_DIR)/eco_metal_route_drc.rpt -droute_end_iter 16 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+}
 
 set routed 0
 dict for {name -} $changed {
