@@ -140,6 +140,29 @@ only the bench's run time differs). Records: `runs/E5_release_clone.rst`
 (the rebuild, its figures and the worst timing paths) and
 `runs/E3_detour_eco.rst` (runs E3 and E4).
 
+## Release 1.1 (in work, not made)
+
+Release 1.1 adds spare cells in the base layers and a scripted metal-only
+ECO stage to release 1.0. The outline, pads, macros, RTL and every target
+stay as they are. Release 1.1 is **not made yet**: its whole `make
+signoff` from synthesis, with the flow as it now stands, has not been run.
+
+| Change | Commit | State |
+|---|---|---|
+| Spare cells: 108 clusters of 12 cells (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, `buf_4`, the design's reset flop, three ties), 1,296 cells, 17,440 um2 (physical design, section 5.3) | 3a2f9b7 | built in runs F1 and F2; `check_floorplan.tcl` passes every spare verdict on F2's final database, utilization 52.3% |
+| ECO rounds judged on the sign-off's extraction (`eco_judge.py`); the estimate is only printed | 3a2f9b7 | all rounds of runs F1 and F2 kept |
+| The rule that moves an unfenced cell over a macro to the column limited to the stages up to routing | 3a2f9b7 | no ECO round of runs F1 and F2 moved a cell to the column |
+| Third ECO round | 894e68b | run F2 |
+| Fourth ECO round: a delay cell in front of each hold endpoint that still fails on the extraction | 6d4fc8d | tried by hand on run F2's database: slack and electrical then pass |
+| Metal-only ECO stage, `make eco_metal`, with the trial patch `eco/irq_overrun.patch` and `signoff/teesta_acq_eco.toml` | 894e68b, 6d4fc8d | in trial on run F2's final database |
+
+**Runs F1 and F2** (`make signoff THREADS=8` from a clean clone of 3a2f9b7,
+continued with 894e68b; `runs/F_spare_cells.rst`) reached setup +0.170 ns
+at the slow corner in func after three ECO rounds, against +0.002 ns on
+release 1.0, and left one hold endpoint 7 ps short at the fast corner
+(`spectrum_composite.read_data[20]` to the scan data input of
+`multiply.high_im[24]`), which the fourth round now mends.
+
 ## Open items
 
 Each weakness below is known in release 1.0. None of them fails a target
@@ -149,13 +172,13 @@ to that database would meet.
 | Weakness | Release 1.0 affected? |
 |---|---|
 | Setup margin of 1.6 ps at slow in func (3.3 ps before the finish stage), on `core.engine.lane1.b_in[16]` to `multiply.data_re_sin[2][17]` | No target fails. Any change that lengthens that path can turn it negative. |
-| The ECO's guard against a worse round works on its own estimate, which times a changed net as a straight wire and can disagree with the extraction either way | No. Both ECO rounds of run E3, which run E5 repeated exactly, were timed afterwards on the sign-off's extraction, and each left the failing figures better (setup -0.405 to +0.003 ns, fast hold -0.044 to +0.006 ns, slew 9 pins to none; `runs/E3_detour_eco.rst`, section 3). |
-| An unfenced cell over a macro with no fenced neighbour is moved to the column's centre line before each legalization, ECO rounds included | No target fails, but the rule acted in the second ECO round of runs E3 and E5: slew buffer `wire23593` (`sg13g2_buf_8`, on the net to `spectrum_composite` pin `A_DIN[13]`) stands at the column, 358 um from its driver and 827 um from its load. Slew passes at every corner on the final database. An earlier version of this list said that no ECO cell had moved that way, which was wrong. |
+| The ECO's guard against a worse round works on its own estimate, which times a changed net as a straight wire and can disagree with the extraction either way | No. Both ECO rounds of run E3, which run E5 repeated exactly, were timed afterwards on the sign-off's extraction, and each left the failing figures better (setup -0.405 to +0.003 ns, fast hold -0.044 to +0.006 ns, slew 9 pins to none; `runs/E3_detour_eco.rst`, section 3). The flow of release 1.1 judges every round on the extraction. |
+| An unfenced cell over a macro with no fenced neighbour is moved to the column's centre line before each legalization, ECO rounds included | No target fails, but the rule acted in the second ECO round of runs E3 and E5: slew buffer `wire23593` (`sg13g2_buf_8`, on the net to `spectrum_composite` pin `A_DIN[13]`) stands at the column, 358 um from its driver and 827 um from its load. Slew passes at every corner on the final database. An earlier version of this list said that no ECO cell had moved that way, which was wrong. The flow of release 1.1 uses the rule only up to routing. |
 | 56 nets route at more than twice their pin box after the repair at global route (worst 4.36); the ECO buffers only those on near-failing paths (11 on run E3) | No target fails. The placement does not prevent them (engine cells on both sides of the east and west macro rows). |
 | Only detection is fenced: the placer handles a fence only as its bounding box and counts every blockage against every fence, and the legalizer takes every site in a fence as valid | No. The engine's three-part region and the blockage keep-outs were not used (physical design, sections 1.4 and 1.5). |
 | Scan-mode clock spread 0.642 ns (figures only): in shift the SPI and sample trees take `clk` through their clock muxes and are not balanced against the core tree | No. Scan hold is met at every corner (+0.020 ns at fast). |
 | The router's rule check reports one Metal2 spacing marker between two overlapping shapes of `clock_trunk_net_4` | No. The kit's deck in the whole sign-off finds no marker there. |
-| No spare cells in the base layers | Any logic fix after tapeout needs new base masks. |
+| No spare cells in the base layers | Any logic fix after tapeout needs new base masks. Release 1.1 adds them. |
 
 The chip is one flat level, so there is no flat timing across a hierarchy
 to check.
