@@ -146,6 +146,13 @@ pads   = sorted(name for name, item in components.items()
                 if master_class.get(item[0], "").startswith("PAD") and master_class[item[0]] != "PAD SPACER")
 covers = [name for name, item in components.items() if master_class.get(item[0]) == "COVER"]
 
+spare_pattern = re.compile(r"spare_(\d{3})_[a-z0-9]+_\d+$")
+spare_clusters = {}
+for name in components:
+    match = spare_pattern.match(name)
+    if match:
+        spare_clusters.setdefault(match.group(1), []).append(name)
+
 # -----------------------------------------------------------------------------
 # Pad ports
 # -----------------------------------------------------------------------------
@@ -287,7 +294,9 @@ unit_notes = [
 ]
 
 if mode == "units":
-    cells = [name for name, item in components.items() if master_class.get(item[0]) == "CORE"]
+    spares = set(name for members in spare_clusters.values() for name in members)
+    cells = [name for name, item in components.items()
+             if master_class.get(item[0]) == "CORE" and name not in spares]
     unit_of = {}
     for name in cells:
         parts = name.split(".")
@@ -332,6 +341,21 @@ if mode == "units":
     pad_outline.insert(die)
     for pad in pads:
         pad_outline.insert(placed_box(pad))
+
+# -----------------------------------------------------------------------------
+# Spare clusters
+# -----------------------------------------------------------------------------
+
+# A cluster is one row high, under two pixels at this scale, so its box is
+# grown by 8 um. The layer goes in ahead of the label plate to keep macro
+# names readable where a box reaches a macro.
+spare_mark = mark_layer("spare cluster", 1008, 0xa6ff00, True)
+spare_margin = 8.0
+for cluster in sorted(spare_clusters):
+    box = pya.DBox()
+    for name in spare_clusters[cluster]:
+        box += placed_box(name)
+    spare_mark.insert(box.enlarged(spare_margin, spare_margin))
 
 # -----------------------------------------------------------------------------
 # Clock trunk, fence, macros and pads
@@ -391,6 +415,16 @@ if mode == "routed":
 else:
     legend = [(unit_shapes[key], "%s  %d cells" % (name, counts.get(key, 0))) for key, name, _ in units]
     legend += [(macro_outline, "SRAM macro"), (fence, "fence region"), (trunk, trunk_note)]
+
+# Spares go ahead of the trunk, whose long entry needs the space to its right
+spare_cells = sum(len(members) for members in spare_clusters.values())
+if spare_clusters:
+    spare_note = "spare cluster (%d)" % len(spare_clusters)
+    if mode == "units":
+        spare_note += "  %d cells, in no unit" % spare_cells
+    legend.insert(legend.index((trunk, trunk_note)), (spare_mark, spare_note))
+
+if mode == "units":
     legend += [(None, note) for note in unit_notes]
 
 columns = 2 if mode == "routed" else 3
@@ -421,5 +455,5 @@ view.zoom_box(frame)
 width = 1600
 height = int(round(width * frame.height() / frame.width()))
 view.save_image_with_options(pngoutput, width, height, 0, 2, 0, frame, False)
-print("Picture %s, %d x %d, %d macros, %d pads, %d trunk segments" %
-      (pngoutput, width, height, len(macros), len(pads), len(trunk_segments)))
+print("Picture %s, %d x %d, %d macros, %d pads, %d trunk segments, %d spare clusters of %d cells" %
+      (pngoutput, width, height, len(macros), len(pads), len(trunk_segments), len(spare_clusters), spare_cells))
