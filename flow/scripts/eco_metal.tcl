@@ -138,26 +138,69 @@ dict for {function list} $free {
 # Spare selection
 # -----------------------------------------------------------------------------
 
+# Each new gate takes the free spare nearest the middle of its own pins: the
+# drivers of the nets that it reads and the pins that it drives. Gates are
+# taken from the endpoints backwards, so that a gate's loads are placed
+# before it and the wire to an endpoint stays short. On run F2's database a
+# gate chosen near the middle of the whole change drove 300 um to the
+# endpoint and broke the antenna rule there.
+set placed [dict create]
 set used {}
-foreach spare $spares {
-    lassign $spare index function output
-    set candidates [expr {[dict exists $free $function] ? [dict get $free $function] : {}}]
-    set choice {}
-    foreach candidate $candidates {
-        lassign $candidate distance inst
-        if {$distance <= $spare_reach && $inst ni $used} {
-            set choice $inst
-            break
+foreach spare [lreverse $spares] {
+    lassign $spare index function output inputs
+    set points {}
+    foreach {pin source} $inputs {
+        if {[lindex $source 0] eq "net"} {
+            foreach iterm [[database_net $block [lrange $source 1 end]] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend points [center [[$iterm getInst] getBBox]]
+                }
+            }
         }
     }
-    if {$choice eq {}} {
-        error [format "eco_metal: no free spare %s within %.0f um of the change at %.1f %.1f um" \
-                   $function $spare_reach [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
+    foreach endpoint $endpoints {
+        lassign $endpoint name pin source
+        if {$source eq [list spare $index]} {
+            lappend points [center [[$block findInst $name] getBBox]]
+        }
+    }
+    foreach other $spares {
+        foreach {pin source} [lindex $other 3] {
+            if {$source eq [list spare $index] && [dict exists $placed [lindex $other 0]]} {
+                lappend points [dict get $placed [lindex $other 0]]
+            }
+        }
+    }
+    set target_x 0.0
+    set target_y 0.0
+    foreach point $points {
+        set target_x [expr {$target_x + [lindex $point 0] / double([llength $points])}]
+        set target_y [expr {$target_y + [lindex $point 1] / double([llength $points])}]
+    }
+
+    set choice {}
+    set best inf
+    if {[dict exists $free $function]} {
+        foreach candidate [dict get $free $function] {
+            set inst [lindex $candidate 1]
+            lassign [center [$inst getBBox]] x y
+            set distance [expr {hypot($x - $target_x, $y - $target_y) / $dbu}]
+            if {$inst ni $used && $distance < $best} {
+                set best $distance
+                set choice $inst
+            }
+        }
+    }
+    if {$choice eq {} || $best > $spare_reach} {
+        error [format "eco_metal: no free spare %s within %.0f um of its pins at %.1f %.1f um" \
+                   $function $spare_reach [expr {$target_x / $dbu}] [expr {$target_y / $dbu}]]
     }
     lappend used $choice
-    puts [format "ECO: spare %d (%s, for %s) on %s, %.1f um from the centre" $index $function \
-              [lindex $spare 4] [$choice getName] $distance]
+    dict set placed $index [center [$choice getBBox]]
+    puts [format "ECO: spare %d (%s, for %s) on %s, %.1f um from the middle of its pins" $index $function \
+              [lindex $spare 4] [$choice getName] $best]
 }
+set used [lreverse $used]
 
 # -----------------------------------------------------------------------------
 # Connections
@@ -206,6 +249,9 @@ proc source_net {block source inst outputs} {
             }
             regexp {^spare_(\d+)_} [$inst getName] - cluster
             set high [$block findInst spare_${cluster}_tiehi_0]
+            if {$high eq "NULL"} {
+                error "eco_metal: a constant 1 needs a tie-high cell, and cluster $cluster has none"
+            }
             set iterm [$high findITerm L_HI]
             if {[$iterm getNet] eq "NULL"} {
                 $iterm connect [odb::dbNet_create $block spare_${cluster}_high]
