@@ -217,12 +217,14 @@ synthesis and the flow through global placement (failing on an unconstrained
 endpoint or a constraint that matches nothing), `signoff run --early` on the
 placed database, the floorplan and scan check, the scan shift simulation,
 the four-state reset check and the SRAM enable and clock gate check.
-On a clean clone of commit 304caa2 with an empty home it passed in 24
-minutes (1,462 s) with eight threads, while a whole sign-off run shared the
-machine.
+On a clean clone of commit 894e68b, the first with spare cells in the
+placement that CI builds, `.ci/run` with an empty home passed in 29 minutes
+(1,736 s) with eight threads, while the flow of run F2 and a metal-only
+ECO trial shared the machine.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
-grid, place, resize, cts, route, two ECO rounds, finish, gds), runs the
+grid, place with the spare cells, resize, cts, route, four ECO rounds, each
+judged on the sign-off's extraction, finish, gds), runs the
 whole sign-off, builds and checks the hand-off views (`make views`: GDS,
 LEF, Liberty at three corners in both modes, netlists, SPEF, SDC), and then
 runs the own checks: scan shift through all four chains, the four-state
@@ -238,3 +240,12 @@ clean clone it took 5 hours 3 minutes with eight threads (run E5: to
 detailed routing 70 minutes, ECO 50, finish and GDS 33, the whole sign-off
 137, views and own checks 14). `doc/integration.rst` takes its figures
 from run E3, which runs E4 and E5 repeat.
+
+`make eco_metal ECO_METAL_PATCH=eco/NAME.patch` makes a metal-only change
+on the final database: it applies the RTL patch to a copy, resynthesizes
+it, maps the changed logic onto the nearest free spare cells, reroutes only
+the changed nets (and any held net that blocks them) with every other wire
+kept, and builds the GDS in `build/eco_metal/`. It is judged by
+`signoff run signoff/teesta_acq_eco.toml --only
+frozen,equiv,rtl,slack,electrical,routing,antenna,drc,lvs`, with the
+bench left out because it rightly fails on a change of function.
