@@ -478,7 +478,8 @@ dispositions are listed below.
      - A separate metal-only ECO stage maps a change onto spares and
        reroutes only the changed nets. Hold and antenna fixes that need
        new cells stay outside a metal-only change.
-     - ``frozen`` with ``base_layers`` on the metal-only trial
+     - ``frozen`` with ``base_layers`` on the metal-only trial (passes
+       on run F2's database)
    * - S9
      - Snapping grid points off the macros puts 19 to 40 clusters in the
        40 um keep-out bands in front of the SRAM pins.

@@ -684,6 +684,33 @@ cell in front of ``high_im[24]``, and the extraction then found hold met
 by +0.023 ns at the fast corner in both modes, setup unchanged at +0.170 ns
 and every slack, slew, capacitance and fanout item passing.
 
+8.6 Metal-only ECO
+------------------
+
+A late logic fix is made on the final database by ``make eco_metal``, on
+the spare cells of section 5.3 and on metal and vias only. The RTL change
+is a patch in ``eco/``, which is applied to a copy of the RTL and
+synthesized with the project's settings. The old and new netlists are
+simulated with the same random words at every register output, macro
+output and input port; an endpoint whose word differs is changed, and its
+cone is followed back to nets that the old netlist already has. The new
+gates must be of the spare mix (AND2, OR2, AO21 and the gates with an inverted
+input are split into it). Each takes the free spare nearest the middle of
+its own pins, from the endpoints backwards, within 300 um. The old gates
+stay in place, unread.
+
+The changed nets are routed in a session read from the DEF, in which every
+other net is held as special wiring with its exact shapes, so that the
+router cannot move it. A held net that a changed net runs into is
+released and routed again in the next attempt, up to three. An antenna on
+a changed net gets jumpers to a higher layer, since no diode can be added.
+The routed nets are spliced into the DEF, which is then compared with the
+start: every other net, cell and special wire must be unchanged. The GDS
+follows through the project's own recipe, and
+``signoff/teesta_acq_eco.toml`` judges the result with ``[frozen]`` keeping
+the base layers, the pins and the outline. The trial on run F2's database
+is recorded in ``runs/F_eco_metal_trial.rst``.
+
 9. Final views
 ==============
 
