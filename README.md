@@ -231,10 +231,11 @@ synthesis and the flow through global placement (failing on an unconstrained
 endpoint or a constraint that matches nothing), `signoff run --early` on the
 placed database, the floorplan and scan check, the scan shift simulation,
 the four-state reset check and the SRAM enable and clock gate check.
-On a clean clone of commit 894e68b, the first with spare cells in the
-placement that CI builds, `.ci/run` with an empty home passed in 29 minutes
-(1,736 s) with eight threads, while the flow of run F2 and a metal-only
-ECO trial shared the machine.
+On a clean clone of commit e0012a7, whose placement carries the spare
+cells, `.ci/run` with an empty home passed in 22 minutes (1,334 s) with
+eight threads, while run F2's whole sign-off shared the machine (on
+894e68b it passed in 1,736 s). The commits after e0012a7 change only
+documents and run records.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
