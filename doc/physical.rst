@@ -371,10 +371,11 @@ site (every 20 um along every row) is still more than 150 um, in a straight
 line, from a cluster. The control units get more clusters: where a placed
 cell of the sequencer, the register file, the SPI target or capture (tie
 cells aside) is more than 100 um from a cluster, one is added near it.
-Clusters whose row lies in detection's fence join the fence. On the placed
-database of the spare trial this gave 108 clusters, 76 of them on the
-grid, 15 for reach and 17 near the control units, 19 of them in the fence,
-with every sampled site within 148.7 um of a cluster after legalization.
+Clusters whose row lies in detection's fence join the fence. In run F1
+this gave 108 clusters, 76 of them on the grid, 15 for reach and 17 near
+the control units, 19 of them in the fence. On run F2's final database
+every sampled site lies within 149.1 um and every control-unit cell within
+97.2 um of a cluster.
 That is 1,296 cells and 17,440 um2, about 1.7% of the placed cells and
 0.43% of the core. The count is above the usual 1% because the channels
 and column bands are narrow, and a cluster reaches less of a band than of
