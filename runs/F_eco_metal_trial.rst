@@ -97,6 +97,7 @@ The stage's own comparison of the start DEF with the ECO's DEF:
                                 endpoint high_im[24]/SCD, as before the change
    FAIL  routing      5 of 6    top_layer, the tool row (44 bond-pad pins counted)
    SIGNOFF FAIL teesta_acq_eco: 5 passed; failed: routing, slack
+   PASS  lvs          26 of 26  on the trial's GDS (a second run, --only drc,lvs)
 
 The ECO configuration carries no pending list, so the ``tool:`` row of
 ``routing`` fails here where the chip's own configuration lists it.
@@ -116,9 +117,10 @@ The ECO configuration carries no pending list, so the ``tool:`` row of
 
 The base figures are ``signoff run --only parasitics,slack`` on run F2's
 final database. The bench was left out, because it rightly fails on a
-change of function. DRC and LVS of the trial's GDS were not run in this
-session; the GDS stage of ``make eco_metal`` (seal ring, metal fill and
-density fill through the project's own recipe) was run.
+change of function. The GDS stage of ``make eco_metal`` (seal ring, metal
+fill and density fill through the project's own recipe) was run, and LVS
+of that GDS passed. Its DRC was started in the same run and had not ended
+when this record was written.
 
 4. What the trial showed
 ========================
