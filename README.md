@@ -173,7 +173,7 @@ Still to do for release 1.1:
   current flow, which now runs the fourth ECO round, with SIGNOFF OPEN on
   only the two rows of release 1.0 and every own check passing;
 - `signoff run --release` on that database;
-- the metal-only trial again on that database, with DRC;
+- the metal-only trial again on that database, with DRC and LVS;
 - the picture of that database with the spare clusters marked
   (`runs/teesta_acq_F2_spares.png` shows run F2's).
 
