@@ -162,10 +162,10 @@ at the slow corner in func after three ECO rounds, against +0.002 ns on
 release 1.0, and left one hold endpoint 7 ps short at the fast corner
 (`spectrum_composite.read_data[20]` to the scan data input of
 `multiply.high_im[24]`), which the fourth round now mends. Run F2's whole
-sign-off of its final database (without the fourth round) passed every
-check it had finished when this was written, equiv, gatesim, lvs,
-structure, constrained, crossings, grid, ir and power among them, and
-failed slack on that one endpoint alone; its DRC was still running.
+sign-off of its final database (without the fourth round) gave SIGNOFF
+FAIL on that one endpoint alone: 25 checks passed, DRC, LVS, equiv,
+gatesim, structure, constrained, ir (VDD 1.149%, VSS 0.891%) and power
+(183.5 mW) among them, and only the two rows of release 1.0 stayed open.
 
 Still to do for release 1.1:
 
