@@ -43,6 +43,8 @@ From the files' times in the clone's ``build/``:
    start (F2)                           02:44:15  -
    ECO round 3 with its extraction      02:57:31  13
    finish                               02:57:58  0.5
+   GDS: seal ring, metal fill, density  03:28:07  30
+   whole sign-off (``-j 8``)            05:38:49  131
    ===================================  ========  ========
 
 2. Spare cells
@@ -161,7 +163,7 @@ one hold endpoint.
 ===========================
 
 ``make signoff`` ran the whole sign-off on run F2's final database and GDS
-with eight threads (about 2 hours 10 minutes, DRC 7,835 s of it):
+with eight threads (03:28 to 05:39, DRC 7,835 s of it):
 
 .. code-block:: text
 
