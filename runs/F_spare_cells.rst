@@ -186,7 +186,22 @@ with eight threads (03:28 to 05:39, DRC 7,835 s of it):
 
 Apart from that endpoint, the spare cells and the new ECO rounds passed
 every check of the sign-off, DRC, LVS and the equivalence proof among
-them. ``lock`` is not applicable in a clone outside the working copy.
+them. The own checks that ``make signoff`` runs after the sign-off all
+passed on run F2's final database (``make signoff`` itself ended with
+status 2, because the sign-off failed):
+
+.. code-block:: text
+
+   VIEWS CHECK PASS: 44 signals and 4 supplies agree in every view
+   scan flops in netlist: 6747, stitched: 6747, spare flops left out: 108
+   SCAN PASS: 4 chains, 3438 shift cycles at 25 MHz
+   XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
+   CLOCK func slow insertion 2.703 ns spread 0.244 ns          (3.5 ns, 0.6 ns)
+   CLOCK scan slow insertion 3.084 ns spread 0.626 ns          (figures only)
+   EM CHECK PASS: 2 supply nets     worst Metal1 58.5 % of half the limit (VSS)
+   TRUNK CHECK PASS: 5 trunk nets, 1 pin-access stubs over their pins, 7 inside patches
+   ok    utilization                52.3% of 4051200 um2 (77342 cells and macros)
+   FLOORPLAN CHECK PASSED ``lock`` is not applicable in a clone outside the working copy.
 ``make signoff`` wrote the run's figures to the clone's
 ``runs/signoff.csv``, which was not copied into the repository, because
 run F2 is not a release.

@@ -166,6 +166,10 @@ sign-off of its final database (without the fourth round) gave SIGNOFF
 FAIL on that one endpoint alone: 25 checks passed, DRC, LVS, equiv,
 gatesim, structure, constrained, ir (VDD 1.149%, VSS 0.891%) and power
 (183.5 mW) among them, and only the two rows of release 1.0 stayed open.
+Every own check that `make signoff` runs afterwards passed on that
+database: views, scan shift (108 spare flops left out), four-state reset,
+clock (2.703 ns insertion, 0.244 ns spread at slow in func), EM (58.5% of
+half the limit), trunk and floorplan (52.3%).
 
 Still to do for release 1.1:
 
