@@ -201,7 +201,9 @@ status 2, because the sign-off failed):
    EM CHECK PASS: 2 supply nets     worst Metal1 58.5 % of half the limit (VSS)
    TRUNK CHECK PASS: 5 trunk nets, 1 pin-access stubs over their pins, 7 inside patches
    ok    utilization                52.3% of 4051200 um2 (77342 cells and macros)
-   FLOORPLAN CHECK PASSED ``lock`` is not applicable in a clone outside the working copy.
+   FLOORPLAN CHECK PASSED
+
+``lock`` is not applicable in a clone outside the working copy.
 ``make signoff`` wrote the run's figures to the clone's
 ``runs/signoff.csv``, which was not copied into the repository, because
 run F2 is not a release.
