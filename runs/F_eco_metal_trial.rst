@@ -119,8 +119,8 @@ The base figures are ``signoff run --only parasitics,slack`` on run F2's
 final database. The bench was left out, because it rightly fails on a
 change of function. The GDS stage of ``make eco_metal`` (seal ring, metal
 fill and density fill through the project's own recipe) was run, and LVS
-of that GDS passed. Its DRC was started in the same run and had not ended
-when this record was written.
+of that GDS passed. Its DRC was started in the same run and was stopped
+unfinished at the end of the session, so the trial's DRC is not judged.
 
 4. What the trial showed
 ========================
