@@ -25,7 +25,7 @@ UNMATCHED := 'STA-(0349|0351|0361|0363|0366)'
 
 .DELETE_ON_ERROR:
 
-.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff early check_floorplan image image_routed image_units scan_shift xcheck enable_check clean
+.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff antenna_strict early check_floorplan image image_routed image_units scan_shift xcheck enable_check clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -225,8 +225,12 @@ include flow/views.mk
 # RECORD=--record adds the run's figures to runs/signoff.csv
 RECORD ?=
 
+# The strict antenna deck takes one thread for about an hour, beside the
+# sign-off
 signoff: $(FINAL)/teesta_acq.gds
 	status=0; \
+	GDS=$(FINAL)/teesta_acq.gds WORK=$(BUILD)/antenna_strict \
+	    scripts/antenna_strict.sh > $(BUILD)/antenna_strict.log 2>&1 & strict=$$!; \
 	$(SIGNOFF) -j $(THREADS) $(RECORD) || status=1; \
 	$(MAKE) views || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
@@ -239,11 +243,16 @@ signoff: $(FINAL)/teesta_acq.gds
 	DATABASE=$(FINAL)/teesta_acq.odb $(OPENROAD) scripts/trunk_check.tcl || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb SDC=constraints/func.sdc \
 	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	wait $$strict || status=1; \
+	tail -n 40 $(BUILD)/antenna_strict.log; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
 # Checks and views
 # -----------------------------------------------------------------------------
+
+antenna_strict: $(FINAL)/teesta_acq.gds
+	GDS=$< WORK=$(BUILD)/antenna_strict scripts/antenna_strict.sh
 
 early: $(PNR)/4_place.odb
 	$(SIGNOFF) --early $<

@@ -207,3 +207,30 @@ status 2, because the sign-off failed):
 ``make signoff`` wrote the run's figures to the clone's
 ``runs/signoff.csv``, which was not copied into the repository, because
 run F2 is not a release.
+
+6. Strict antenna deck on run F2's GDS
+======================================
+
+The sign-off tool's closing guide (section ihp-sg13g2) warns that the
+kit's antenna deck counts a net as protected by a diode that only a
+higher metal joins, and that the sign-off does not see the antenna
+charge on nets across a macro's edge. The deck derived as the guide
+gives (``scripts/antenna_strict.sh``, one thread, 57 minutes) was run on
+run F2's final GDS, and ``scripts/antenna_strict.py`` read its report:
+
+.. code-block:: text
+
+   Markers: 16; worst cumulative metal ratio 214.5
+   ok   Ant.b_Metal4 .. Ant.b_TopMetal2  (1986.915, 2166.11), (1986.915, 2164.51)   210.0
+   ok   Ant.b_Metal4 .. Ant.b_TopMetal2  (1986.915, 1756.39), (1986.915, 1754.365)  214.5
+   ANTENNA STRICT PASS
+
+The 16 markers are two nets, each with two gate shapes, seen at every
+level from Metal4 up. Both lie inside SRAM macros at the same x:
+``core.detect.grid_bank3.macro`` and ``core.detect.grid_bank1.macro``
+(found by the instance outline at each point). Almost all of each net's
+ratio is Metal4 (187.2 and 191.0 of the sum), and no diode joins either net
+through Metal4 or below. Both are over the deck's 200 and under the 220 that
+the guide lets stand. Which macro pin each gate belongs to was not traced.
+The same parser with the bar at 200 fails on all 16 markers, which shows
+that it can fail.
