@@ -98,6 +98,9 @@ The stage's own comparison of the start DEF with the ECO's DEF:
    FAIL  routing      5 of 6    top_layer, the tool row (44 bond-pad pins counted)
    SIGNOFF FAIL teesta_acq_eco: 5 passed; failed: routing, slack
    PASS  lvs          26 of 26  on the trial's GDS (a second run, --only drc,lvs)
+   PASS  drc          3 of 3    on the trial's GDS (a third run, --only drc, -j 4,
+                                6,894 s; 865 markers inside the kit's pad cells
+                                not counted, as in every run of the chip)
 
 The ECO configuration carries no pending list, so the ``tool:`` row of
 ``routing`` fails here where the chip's own configuration lists it.
@@ -119,8 +122,10 @@ The base figures are ``signoff run --only parasitics,slack`` on run F2's
 final database. The bench was left out, because it rightly fails on a
 change of function. The GDS stage of ``make eco_metal`` (seal ring, metal
 fill and density fill through the project's own recipe) was run, and LVS
-of that GDS passed. Its DRC was started in the same run and was stopped
-unfinished at the end of the session, so the trial's DRC is not judged.
+of that GDS passed. Its DRC, started in the same run, was stopped
+unfinished at the end of a session; it was run again on its own on the
+same GDS (``signoff run signoff/teesta_acq_eco.toml -D
+eco_start=build/f2_final/teesta_acq --only drc -j 4``) and passed.
 
 4. What the trial showed
 ========================

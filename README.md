@@ -154,7 +154,7 @@ signoff` from synthesis, with the flow as it now stands, has not been run.
 | The rule that moves an unfenced cell over a macro to the column limited to the stages up to routing | 3a2f9b7 | no ECO round of runs F1 and F2 moved a cell to the column |
 | Third ECO round | 894e68b | run F2 |
 | Fourth ECO round: a delay cell in front of each hold endpoint that still fails on the extraction | 6d4fc8d | tried by hand on run F2's database: slack and electrical then pass |
-| Metal-only ECO stage, `make eco_metal`, with the trial patch `eco/irq_overrun.patch` and `signoff/teesta_acq_eco.toml` | 894e68b, 6d4fc8d, 483def9 | trial on run F2's final database (`runs/F_eco_metal_trial.rst`): three spares of one cluster, 10 nets rerouted, every other net, cell and special wire unchanged; `frozen` (base layers, pins, outline), `equiv`, `rtl`, `antenna` and `electrical` pass; `slack` fails only at the base's hold endpoint, `routing` only on its `tool:` row; LVS of the trial's GDS passes; its DRC was stopped unfinished and is not judged |
+| Metal-only ECO stage, `make eco_metal`, with the trial patch `eco/irq_overrun.patch` and `signoff/teesta_acq_eco.toml` | 894e68b, 6d4fc8d, 483def9 | trial on run F2's final database (`runs/F_eco_metal_trial.rst`): three spares of one cluster, 10 nets rerouted, every other net, cell and special wire unchanged; `frozen` (base layers, pins, outline), `equiv`, `rtl`, `antenna` and `electrical` pass; `slack` fails only at the base's hold endpoint, `routing` only on its `tool:` row; LVS and DRC of the trial's GDS pass (DRC in a run of its own, after a first one was stopped unfinished) |
 
 **Runs F1 and F2** (`make signoff THREADS=8` from a clean clone of 3a2f9b7,
 continued with 894e68b; `runs/F_spare_cells.rst`) reached setup +0.170 ns
