@@ -586,6 +586,18 @@ After global routing, ``repair_antennas`` adds jumpers to higher layers
 and diodes where the technology's rules require them. Where diodes are still missing after
 detailed routing, repair and routing are run again, at most twice.
 
+The kit's antenna deck, which the sign-off runs, counts a net as protected
+by any diode that joins it, even one that only a higher metal reaches, and
+it reads the macros' own gates. ``scripts/antenna_strict.sh`` derives a
+stricter deck from the kit's at run time, in which a diode protects a net
+only at the levels where it already joins it, runs it on the chip's GDS
+and fails on any cumulative metal ratio over 220 (the deck's 200 with the
+10% that the sign-off tool's closing guide, section ihp-sg13g2, lets
+stand for this deck) and on any other antenna marker. ``make signoff`` runs
+it beside the sign-off, on one thread, for about an hour. On run F2's GDS
+it found two nets at 210.0 and 214.5, each ending on a gate inside an
+SRAM of detection's grid (``runs/F_spare_cells.rst``, section 6).
+
 8.3 Repair at global route
 --------------------------
 
