@@ -5,16 +5,16 @@ teesta_acq,bench_peak_end_ns,225157
 teesta_acq,bench_peak_row,0
 teesta_acq,bench_peak_start_ns,224697
 teesta_acq,bench_segment_cycles,7079
-teesta_acq,cell_area_um2,1.10343e+06
+teesta_acq,cell_area_um2,1.12107e+06
 teesta_acq,core_area_um2,4.0512e+06
 teesta_acq,die_area_um2,7.59002e+06
-teesta_acq,excepted_endpoints,2724
+teesta_acq,excepted_endpoints,2734
 teesta_acq,exceptions,31
-teesta_acq,hold_slack_ns,0.007501
+teesta_acq,hold_slack_ns,0.023607
 teesta_acq,max_delays_ns,30.6
 teesta_acq,period_ns,7.3
 teesta_acq,power_mw,183.531
-teesta_acq,setup_slack_ns,0.001629
+teesta_acq,setup_slack_ns,0.168048
 teesta_acq,synth_cells,116202
-teesta_acq,timed_endpoints,29901
-teesta_acq,wire_length_um,3.78492e+06
+teesta_acq,timed_endpoints,29906
+teesta_acq,wire_length_um,3.7988e+06
