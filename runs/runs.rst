@@ -70,6 +70,10 @@ the stage does not give.
    F1    3a2f9b7     ECO 1       +0.112      -           -0.0065    -         0    -               F_spare_cells
    F1    3a2f9b7     ECO 2       +0.148      -           -0.0070    -         0    -               F_spare_cells
    F2    894e68b     ECO 3       +0.170      -           -0.0070    -         0    52.3% of 2,015  F_spare_cells
+   G1    00dac68     detail rt   -0.242      -           -0.043     -         0    -               G1_release11
+   G1    00dac68     ECO 3       +0.170      -           -0.0070    -         0    -               G1_release11
+   G1    00dac68     ECO 4       +0.170      -           +0.0229    -         0    -               G1_release11
+   G1    00dac68     final       +0.168      -           +0.0236    -         0    52.3% of 2,015  G1_release11
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
@@ -100,6 +104,13 @@ continues it in the same clone with commit 894e68b, whose third ECO round
 starts from F1's second. Their hold column is the fast corner's in func,
 and their ECO figures are the sign-off's extraction of each round's
 database.
+
+Run G1 is ``make signoff`` from a clean clone of commit 00dac68, from
+synthesis, and is the base of release 1.1. Its routed database equals run
+F1's and its third round's equals run F2's, byte for byte; its fourth
+round is new. Its hold column, as for runs F1 and F2, is the fast
+corner's in func; its final row is the whole sign-off's, where the fast
+corner in scan gives +0.0239 ns.
 
 T6 is run P6 again with timing-driven global placement, from the same
 floorplan, scan and power grid database. Its placement script became the
