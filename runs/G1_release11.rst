@@ -254,7 +254,7 @@ which the sign-off runs, passes.
 
 ``signoff run signoff/teesta_acq.toml -D layout=build/g1_final/teesta_acq
 --release -j 4`` in the working copy, on run G1's final database (a link to
-the clone's ``build/final``), started at 09:52 while ``runs/signoff.csv``
+the clone's ``build/final``), from 09:41 to 10:44, while ``runs/signoff.csv``
 still held release 1.0's figures:
 
 .. code-block:: text

@@ -58,8 +58,8 @@ after runs E3 and E4, are therefore also run E5's, of commit 6f2936c.
 
 **Whole sign-off of run E4's final database** (`signoff run
 signoff/teesta_acq.toml -j 8 --record`, in `make signoff` on commit
-cedde81, whose flow is that of eec18ad; its figures are in
-`runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, among them slack,
+cedde81, whose flow is that of eec18ad; its figures were in
+`runs/signoff.csv` up to run G1): SIGNOFF OPEN, 27 checks passed, among them slack,
 electrical, clocks, power, ir, drc, lvs, antenna, gatesim and equiv. Open
 under `tb/pending`: mutants and routing (the `tool:` row). On run E4's
 database `clock_check.sh` (insertion 2.713 ns, spread 0.208 ns),
@@ -127,7 +127,7 @@ and its picture, and `scripts/compare_reports.py`. The figures of release
 |---|---|
 | Release commit | 533c488 ("Release 1.0: ..."); no design input differs from 965ff87 or from 6f2936c |
 | Design inputs | commit 6f2936c |
-| Figures | run E5 (clean clone of 6f2936c), equal to run E4 (`runs/signoff.csv`) |
+| Figures | run E5 (clean clone of 6f2936c), equal to run E4 (`runs/signoff.csv` as of commit 533c488; it now holds run G1's) |
 | Verdict | **SIGNOFF OPEN**: 27 checks passed; open only the two rows of `tb/pending` |
 | `signoff run --release` | **SIGNOFF FAIL** on exactly those two rows (28 passed; run E4's database) |
 | Rebuild | `HOME=$(mktemp -d) make signoff THREADS=8` in a fresh clone: 5 hours 3 minutes (run E5) |
