@@ -271,3 +271,19 @@ still held release 1.0's figures:
 then held run E4's. Run G1's own ``--record`` wrote its figures to the
 clone's copy, which was committed (087b7ad), and the release check was
 started again at 11:21 with ``-j 6`` (``build/release_G1b``).
+
+The second run (``-j 6``, ``--out build/release_G1b``, 11:21 to 12:11)
+on the same database, with ``runs/signoff.csv`` holding run G1's figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL teesta_acq (not signed off): 28 passed; failed: mutants, routing;
+     not applicable: frozen, rebuilt, levels, faults
+   PASS  lock          2 of 2
+   PASS  record       21 of 21
+   PASS  drc           3 of 3     2,723 s
+   PASS  lvs          26 of 26    2,996 s
+   FAIL  routing       5 of 6     top_layer, the tool row
+   FAIL  mutants       0 of 2     25 of 30, 13 of 20
+
+The release bars fail on exactly the two pending rows, as for release 1.0.

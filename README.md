@@ -165,7 +165,7 @@ also run by `make signoff`), documents and run records.
 | Design inputs | commit 00dac68 |
 | Figures | run G1 (clean clone of 00dac68), `runs/signoff.csv` |
 | Verdict | **SIGNOFF OPEN**: 26 checks passed; open only the two rows of `tb/pending`, as in release 1.0; `record` is not applicable to the run that writes the record, and `lock` in a clone |
-| `signoff run --release` | A first run on run G1's database, made before `runs/signoff.csv` held run G1's figures: SIGNOFF FAIL on mutants, routing and `record` (setup 0.168 ns against the recorded 0.0016 ns, 2,734 excepted endpoints against 2,724), 27 passed, DRC and LVS among them. The run after the record was committed has not finished yet |
+| `signoff run --release` | **SIGNOFF FAIL** on exactly those two rows: 28 passed, `lock` and `record` among them, DRC and LVS too (run G1's database, commit 087b7ad, 50 minutes with six threads). A first run, made before `runs/signoff.csv` held run G1's figures, also failed `record` (`runs/G1_release11.rst`, section 8) |
 | Rebuild | `HOME=$(mktemp -d) make signoff THREADS=8 RECORD=--record` in a fresh clone: 5 hours 9 minutes (run G1) |
 
 | Change | Commit | Result on run G1 |
