@@ -68,15 +68,15 @@ against the round before it (tolerance 1 ps). All four were kept.
 
 .. table:: ECO rounds of run G1 on the sign-off's extraction (ns)
 
-   =====  =================  ===============  ===============  =============================
-   Round  Setup, func, slow  Hold, func, fast  Hold, scan, fast  Slew and capacitance pins over
-   =====  =================  ===============  ===============  =============================
-   start  -0.2424            -0.0428          -0.8916           16 slew, 19 capacitance at slow
-   1      +0.1118            -0.0065          -0.0065           2 slew pins at slow
-   2      +0.1479            -0.0070          -0.0070           0
-   3      +0.1702            -0.0070          -0.0070           0
-   4      +0.1702            +0.0229          +0.0237           0
-   =====  =================  ===============  ===============  =============================
+   =====  =================  ================  ================  =================================
+   Round  Setup, func, slow  Hold, func, fast  Hold, scan, fast  Pins over their slew or cap limit
+   =====  =================  ================  ================  =================================
+   start  -0.2424            -0.0428           -0.8916           16 slew, 19 capacitance at slow
+   1      +0.1118            -0.0065           -0.0065           2 slew at slow
+   2      +0.1479            -0.0070           -0.0070           0
+   3      +0.1702            -0.0070           -0.0070           0
+   4      +0.1702            +0.0229           +0.0237           0
+   =====  =================  ================  ================  =================================
 
 The fourth round found one hold endpoint failing on the extraction,
 ``core.engine.product.multiply.high_im[24]`` at its scan data input (from
