@@ -103,4 +103,37 @@ shared the 47 GB machine. The checks that had ended printed:
 ``rtl``, ``drc`` and ``lvs`` had not ended, and no report was written, so
 they are not judged by that run and its ``frozen`` figures were not read.
 The run was started again with the same command and its own ``--out``
-(``build/eco_trial_signoff2``) at 11:34.
+(``build/eco_trial_signoff2``) at 11:34. By 13:00 it had printed:
+
+.. code-block:: text
+
+   PASS  antenna       1 of 1
+   PASS  electrical   19 of 19
+   PASS  slack        39 of 39
+   PASS  equiv         6 of 6    against the patched RTL's resynthesized netlist
+   PASS  frozen        3 of 3    base_layers, pins, outline
+   FAIL  routing       5 of 6    top_layer, the tool row (44 bond-pad pins counted)
+   PASS  lvs          26 of 26   2,661 s
+   PASS  rtl           6 of 6    3,068 s, against the patched RTL
+
+Its DRC was still in the last of its decks (single-threaded, which took
+6,282 s in the DRC of run F2's trial GDS) when this record was written, so
+the trial's DRC on run G1's database is not judged here, and the run's
+report, which holds the ``frozen`` counts and the slack of each corner,
+had not been written. The base's slack is run G1's (``runs/G1_release11.rst``,
+section 4), and ``slack`` passing 39 of 39 items on the trial means that
+no corner or mode of either has negative slack after the change. DRC of
+the same change on run F2's database, with the same spares and nets, passed
+(``runs/F_eco_metal_trial.rst``).
+
+The ECO configuration carries no pending list, so the ``tool:`` row of
+``routing`` fails here where the chip's own configuration lists it. The
+bench was left out, because it rightly fails on a change of function.
+
+4. What the trial showed
+========================
+
+The spare mix and pitch held the change a second time, on the release
+database: one cluster within 130 um held every gate, and no spare type was
+missing, so the mix in the base was not changed. A change that needs a
+constant 1 would fail, because the spares carry no tie-high.

@@ -175,7 +175,7 @@ also run by `make signoff`), documents and run records.
 | The rule that moves an unfenced cell over a macro to the column limited to the stages up to routing | 3a2f9b7 | the ECO logs of all four rounds show 0 cells moved to the column |
 | Third ECO round | 894e68b | setup +0.148 to +0.170 ns |
 | Fourth ECO round: a delay cell in front of each hold endpoint that still fails on the extraction | 6d4fc8d | one delay cell; fast hold -0.0070 to +0.0229 ns (func) and +0.0237 ns (scan) |
-| Metal-only ECO stage, `make eco_metal`, with the trial patch `eco/irq_overrun.patch` and `signoff/teesta_acq_eco.toml` | 894e68b, 6d4fc8d, 483def9 | trial on run G1's final database (`runs/G1_eco_metal_trial.rst`): the same three spares of cluster 053 and the same 10 nets as on run F2; every other net, cell and special wire unchanged; `frozen` (base layers, pins, outline), `equiv`, `slack` (39 of 39), `electrical` and `antenna` pass, `routing` fails only on its `tool:` row. That sign-off run was killed by the machine's out-of-memory killer before `rtl`, `drc` and `lvs` ended, so those three are not yet judged on this trial |
+| Metal-only ECO stage, `make eco_metal`, with the trial patch `eco/irq_overrun.patch` and `signoff/teesta_acq_eco.toml` | 894e68b, 6d4fc8d, 483def9 | trial on run G1's final database (`runs/G1_eco_metal_trial.rst`): the same three spares of cluster 053 and the same 10 nets as on run F2; every other net, cell and special wire unchanged; `frozen` (base layers, pins, outline), `equiv`, `rtl`, `slack` (39 of 39), `electrical`, `antenna` and `lvs` pass, `routing` fails only on its `tool:` row; the trial's DRC on this database had not ended when this section was written (the same change's GDS on run F2's database passed DRC). A first sign-off run of the trial was killed by the machine's out-of-memory killer |
 | Strict antenna deck as an own check | 82fc624 | run by hand on run G1's GDS: 2 nets into detection's grid SRAMs at 210.0 and 214.5, under the bar of 220 (the kit's deck, which the sign-off runs, passes) |
 
 | Figure | Release 1.0 (run E5) | Release 1.1 (run G1) |
