@@ -161,7 +161,7 @@ also run by `make signoff`), documents and run records.
 
 | Item | Release 1.1 |
 |---|---|
-| Release commit | the commit that completes this section; the commit after it names its hash here |
+| Release commit | a7defe5 ("Metal-only trial on run G1's database: ..."). Against 00dac68 it changes no RTL, testbench, model, constraint, flow script or sign-off configuration: only the README, `doc/physical.rst`, `runs/`, the strict antenna check (`scripts/antenna_strict.*`) and the two Makefile lines that run it |
 | Design inputs | commit 00dac68 |
 | Figures | run G1 (clean clone of 00dac68), `runs/signoff.csv` |
 | Verdict | **SIGNOFF OPEN**: 26 checks passed; open only the two rows of `tb/pending`, as in release 1.0; `record` is not applicable to the run that writes the record, and `lock` in a clone |
