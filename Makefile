@@ -18,6 +18,17 @@ NETLIST := $(SYNTH)/teesta_acq.v
 FINAL   := $(BUILD)/final
 SIGNOFF := signoff run signoff/teesta_acq.toml
 
+# The database is built at the core clock of the faster speed grade, from
+# that grade's design file, and signed off at both grades
+FLOW_DESIGN    := design_145.json
+SIGNOFF_145    := signoff run signoff/teesta_acq_145.toml
+CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; \
+    print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"][0])' $(FLOW_DESIGN))
+ifeq ($(CORE_PERIOD_NS),)
+$(error no core clock period in $(FLOW_DESIGN))
+endif
+export CORE_PERIOD_NS
+
 OPENROAD := openroad -no_init -no_splash -exit
 
 # A constraint whose object is not found is only a warning to the timer
@@ -33,10 +44,14 @@ UNMATCHED := 'STA-(0349|0351|0361|0363|0366)'
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+CI_CHECKS_145 ?= lock,design,bench
+
 ci:
 	$(SIGNOFF) --only $(CI_CHECKS)
+	$(SIGNOFF_145) --only $(CI_CHECKS_145)
 	$(MAKE) place
 	$(SIGNOFF) --early $(PNR)/4_place.odb
+	$(SIGNOFF_145) --early $(PNR)/4_place.odb
 	$(MAKE) check_floorplan
 	$(MAKE) scan_shift
 	$(MAKE) xcheck
@@ -56,7 +71,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth.sha: design.json $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk
+$(STAMPS)/synth.sha: design.json $(FLOW_DESIGN) $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk
 	$(stamp)
 
 $(STAMPS)/floorplan.sha: flow/settings.tcl flow/scripts/setup.tcl flow/scripts/floorplan.tcl flow/scripts/fences.tcl
@@ -74,7 +89,7 @@ $(STAMPS)/place.sha: flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/sc
 $(STAMPS)/resize.sha: flow/scripts/resize.tcl
 	$(stamp)
 
-$(STAMPS)/cts.sha: flow/scripts/cts.tcl constraints/func.sdc
+$(STAMPS)/cts.sha: flow/scripts/cts.tcl constraints/func.sdc $(FLOW_DESIGN)
 	$(stamp)
 
 $(STAMPS)/route.sha: flow/scripts/route.tcl scripts/route_detour.tcl
@@ -155,7 +170,7 @@ $(PNR)/8_route.odb: $(PNR)/6_cts.odb $(STAMPS)/route.sha
 # ends in FAIL (exit 1) while timing still fails, so only a higher status
 # stops here, and eco_judge.py fails on a report that lacks a figure.
 define extract
-	$(SIGNOFF) -D layout=$(PNR)/$(1) --only parasitics,slack,electrical --out $(PNR)/$(2); \
+	$(SIGNOFF_145) -D layout=$(PNR)/$(1) --only parasitics,slack,electrical --out $(PNR)/$(2); \
 	    [ $$? -le 1 ]
 endef
 
@@ -216,14 +231,31 @@ $(FINAL)/teesta_acq.gds: $(FINAL)/teesta_acq.odb
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The sign-off run and every own check run to the end, and the target fails
-# afterwards if any of them failed
-SIGNOFF_OUT := $(BUILD)/signoff/teesta_acq
+# The sign-off runs of both grades and every own check run to the end, and
+# the target fails afterwards if any of them failed
+SIGNOFF_OUT     := $(BUILD)/signoff/teesta_acq
+SIGNOFF_OUT_145 := $(BUILD)/signoff/teesta_acq_145
+CORE_PERIOD_137 := $(shell python3 -c 'import json; \
+    print([clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk"][0])')
 
 include flow/views.mk
 
 # RECORD=--record adds the run's figures to runs/signoff.csv
 RECORD ?=
+
+# The two grades' sign-off runs go side by side, each with SIGNOFF_THREADS
+SIGNOFF_THREADS ?= 7
+
+# The own checks that read a grade's constraints or its sign-off output:
+# $(1) the sign-off's output folder, $(2) the grade's core clock period
+define grade_checks
+	DATABASE=$(FINAL)/teesta_acq.odb SPEF_DIR=$(1)/parasitics WORK=$(BUILD)/clock_check_$(notdir $(1)) \
+	    CORE_PERIOD_NS=$(2) scripts/clock_check.sh || status=1; \
+	DATABASE=$(1)/layout/final.odb IR_DIR=$(1)/ir \
+	    openroad -python -no_splash scripts/em_check.py || status=1; \
+	DATABASE=$(FINAL)/teesta_acq.odb SDC=constraints/func.sdc CORE_PERIOD_NS=$(2) \
+	    $(OPENROAD) scripts/check_floorplan.tcl || status=1;
+endef
 
 # The strict antenna deck takes one thread for about an hour, beside the
 # sign-off
@@ -231,18 +263,17 @@ signoff: $(FINAL)/teesta_acq.gds
 	status=0; \
 	GDS=$(FINAL)/teesta_acq.gds WORK=$(BUILD)/antenna_strict \
 	    scripts/antenna_strict.sh > $(BUILD)/antenna_strict.log 2>&1 & strict=$$!; \
-	$(SIGNOFF) -j $(THREADS) $(RECORD) || status=1; \
+	$(SIGNOFF_145) -j $(SIGNOFF_THREADS) $(RECORD) > $(BUILD)/signoff_145.log 2>&1 & grade_145=$$!; \
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
+	wait $$grade_145 || status=1; \
+	cat $(BUILD)/signoff_145.log; \
 	$(MAKE) views || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
 	    scripts/scan_shift.sh || status=1; \
 	WORK=$(BUILD)/xcheck scripts/xcheck.sh || status=1; \
-	DATABASE=$(FINAL)/teesta_acq.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics WORK=$(BUILD)/clock_check \
-	    scripts/clock_check.sh || status=1; \
-	DATABASE=$(SIGNOFF_OUT)/layout/final.odb IR_DIR=$(SIGNOFF_OUT)/ir \
-	    openroad -python -no_splash scripts/em_check.py || status=1; \
+	$(call grade_checks,$(SIGNOFF_OUT),$(CORE_PERIOD_137)) \
+	$(call grade_checks,$(SIGNOFF_OUT_145),$(CORE_PERIOD_NS)) \
 	DATABASE=$(FINAL)/teesta_acq.odb $(OPENROAD) scripts/trunk_check.tcl || status=1; \
-	DATABASE=$(FINAL)/teesta_acq.odb SDC=constraints/func.sdc \
-	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	wait $$strict || status=1; \
 	tail -n 40 $(BUILD)/antenna_strict.log; \
 	exit $$status
@@ -303,14 +334,17 @@ ECO_METAL_NETLIST := $(ECO_METAL)/synth/teesta_acq.v
 
 eco_metal_synth: $(ECO_METAL_NETLIST)
 
-$(ECO_METAL)/design.json: design.json $(ECO_METAL_PATCH) $(wildcard rtl/*.sv)
+# The patched copy gets a design file for each grade
+$(ECO_METAL)/design.json $(ECO_METAL)/design_145.json &: design.json $(FLOW_DESIGN) $(ECO_METAL_PATCH) $(wildcard rtl/*.sv)
 	rm -rf $(ECO_METAL)/rtl
 	mkdir -p $(ECO_METAL)
 	cp -r rtl $(ECO_METAL)/rtl
 	patch -p1 -d $(ECO_METAL) < $(ECO_METAL_PATCH)
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	    design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_METAL) $@
+	for name in design.json $(FLOW_DESIGN); do \
+	    python3 -c 'import json, sys; design = json.load(open(sys.argv[2])); \
+	        design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	        json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_METAL) $$name $(ECO_METAL)/$$name || exit 1; \
+	done
 
 $(ECO_METAL_NETLIST): $(ECO_METAL)/design.json flow/config.mk constraints/func.sdc
 	mkdir -p $(@D)

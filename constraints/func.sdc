@@ -4,10 +4,22 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
+# Core clock period
+# -----------------------------------------------------------------------------
+
+# Each speed grade gives the core clock's period: the sign-off's mode
+# variables and the flow's environment carry it as CORE_PERIOD_NS. Every
+# crossing bound that follows the period reads it from here.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "CORE_PERIOD_NS is not set: the core clock's period comes from the speed grade"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk     -period  7.30 [get_ports clk]
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name smp_clk -period 10.00 [get_ports smp_clk]
 create_clock -name spi_sck -period 40.00 [get_ports spi_sck]
 
@@ -65,27 +77,27 @@ set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 
 # Sample pairs reach the core through a two-phase request with held data and
 # a synchronizer, so only the skew between request and data is bounded
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk]
 
 # The acknowledge and the soft reset return to the sample domain through
 # synchronizers
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks smp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks smp_clk]
 
 # SPI requests and held words cross into the core through synchronized toggles
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
 # The chip-select level is also synchronized into the core, to arm the frame
 # reset flag. The bound starts at the port and therefore holds the input
 # delay, giving 16 ns of SPI board budget plus one core period
-# (16.00 + 7.30 = 23.30 ns).
-set_max_delay 23.30 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+# (16.00 + 7.30 = 23.30 ns at 137 MHz, 16.00 + 6.90 = 22.90 ns at 145 MHz).
+set_max_delay [expr {16.00 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
 # Answers and read words are held stable while their toggle crosses to SPI
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
 # -----------------------------------------------------------------------------
@@ -93,11 +105,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 # -----------------------------------------------------------------------------
 
 # The chip reset asserts asynchronously and is released through synchronizers
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Interrupt and done are asynchronous levels sampled by the host
-set_max_delay 7.30 -ignore_clock_latency -to [get_ports {irq done}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {irq done}]
 set_false_path -hold -to [get_ports {irq done}]
 
 # -----------------------------------------------------------------------------
@@ -106,10 +118,10 @@ set_false_path -hold -to [get_ports {irq done}]
 
 # The scan ports carry no function in this mode and have no budget in it, so
 # they are bounded like asynchronous ports
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Chain outputs leave through the scan output pads, which no one samples in
 # this mode
-set_max_delay 7.30 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -4,6 +4,18 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
+# Core clock period
+# -----------------------------------------------------------------------------
+
+# Each speed grade gives the core clock's period: the sign-off's mode
+# variables and the flow's environment carry it as CORE_PERIOD_NS. Every
+# crossing bound that follows the period reads it from here.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "CORE_PERIOD_NS is not set: the core clock's period comes from the speed grade"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
@@ -51,11 +63,11 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 # holds it inactive through shift and the specification gives it no tester
 # budget, so it keeps the one-period bound of an asynchronous input, which
 # the buffered reset tree must meet across the die
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Interrupt and done are asynchronous levels and are not observed in shift
-set_max_delay 7.30 -ignore_clock_latency -to [get_ports {irq done}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {irq done}]
 set_false_path -hold -to [get_ports {irq done}]
 
 # -----------------------------------------------------------------------------
@@ -64,9 +76,9 @@ set_false_path -hold -to [get_ports {irq done}]
 
 # The sample and SPI inputs have no budget in shift, where every flop takes
 # its scan input, so they are bounded like asynchronous ports
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {smp_valid smp_data[*] spi_mosi spi_cs_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {smp_valid smp_data[*] spi_mosi spi_cs_n}]
 set_false_path -hold -from [get_ports {smp_valid smp_data[*] spi_mosi spi_cs_n}]
 
 # The SPI output is not observed by the tester during shift
-set_max_delay 7.30 -ignore_clock_latency -to [get_ports spi_miso]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]

@@ -46,7 +46,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 export SYNTH_HDL_FRONTEND    = slang
 export ABC_AREA              = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7300
+# The core clock of the speed grade that the database is built at, which the
+# project's Makefile exports from that grade's design file
+ifeq ($(CORE_PERIOD_NS),)
+$(error CORE_PERIOD_NS is not set: run synthesis from the project's Makefile)
+endif
+export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c 'print(round($(CORE_PERIOD_NS) * 1000))')
 
 # Input pads would otherwise serve ABC as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*

@@ -141,6 +141,14 @@ report_tns -min
 source [file dirname [info script]]/../../scripts/route_detour.tcl
 report_detours $::env(OUT_DIR)/detours_global.rpt
 
+# Every failing setup endpoint with its worst path, before and after the
+# repair, for sorting by cause (scripts/endpoint_classes.py)
+proc report_failing_paths {file} {
+    report_checks -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 \
+        -slack_max 0 -format full -digits 3 > $file
+}
+report_failing_paths $::env(OUT_DIR)/paths_global.rpt
+
 # -----------------------------------------------------------------------------
 # Repair with global route parasitics
 # -----------------------------------------------------------------------------
@@ -175,6 +183,7 @@ report_checks -path_delay min -corner fast -format full_clock_expanded -fields {
 report_check_types -max_fanout -max_slew -max_capacitance -violators
 report_design_area
 report_detours $::env(OUT_DIR)/detours_repaired.rpt
+report_failing_paths $::env(OUT_DIR)/paths_repaired.rpt
 
 write_db $::env(OUT_DIR)/7_global_route.odb
 
