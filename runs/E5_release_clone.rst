@@ -72,11 +72,9 @@ ended with exit status 0 after 5 hours 3 minutes.
    OPEN  routing      5 of 6 items passed     (top_layer, the tool row)
    OPEN  mutants      0 of 2 items passed     (25 of 30, 13 of 20)
 
-``lock`` is not applicable in the clone: the locked limits that it compares
-against lie outside the repository, beside the project's working copy, and
-not beside the clone ("there is no ../shared/lock, so nothing was
-compared"). In the working copy, run E4's sign-off and its release check
-passed lock.
+``lock`` is not applicable in the clone, because the locked limits that it
+compares against are not beside a clone. In the working copy, run E4's
+sign-off and its release check passed lock.
 
 ``scripts/compare_reports.py`` on run E4's sign-off report and run E5's:
 

@@ -123,7 +123,7 @@ final database. The bench was left out, because it rightly fails on a
 change of function. The GDS stage of ``make eco_metal`` (seal ring, metal
 fill and density fill through the project's own recipe) was run, and LVS
 of that GDS passed. Its DRC, started in the same run, was stopped
-unfinished at the end of a session; it was run again on its own on the
+unfinished; it was run again on its own on the
 same GDS (``signoff run signoff/teesta_acq_eco.toml -D
 eco_start=build/f2_final/teesta_acq --only drc -j 4``) and passed.
 
