@@ -267,7 +267,7 @@ signoff: $(FINAL)/teesta_acq.gds
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
 	wait $$grade_145 || status=1; \
 	cat $(BUILD)/signoff_145.log; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -j $(THREADS) views || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
 	    scripts/scan_shift.sh || status=1; \
 	WORK=$(BUILD)/xcheck scripts/xcheck.sh || status=1; \

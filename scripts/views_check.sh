@@ -16,6 +16,7 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
 signal_count=44
+grades="teesta_acq teesta_acq_145"
 modes="func scan"
 extractions="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 
@@ -31,21 +32,23 @@ mkdir -p "$WORK"
 # Tools and files
 # -----------------------------------------------------------------------------
 
-for tool in openroad klayout timeout sha256sum; do
+for tool in openroad klayout timeout sha256sum python3; do
     command -v "$tool" > /dev/null || fail "no $tool on the path"
 done
 
-libraries=()
 spefs=()
 for extraction in $extractions; do
     spefs+=("$VIEWS/teesta_acq_$extraction.spef")
-    for mode in $modes; do
-        libraries+=("$VIEWS/teesta_acq_${mode}_$extraction.lib")
-    done
 done
+libraries=()
 sdcs=()
-for mode in $modes; do
-    sdcs+=("$VIEWS/teesta_acq_$mode.sdc")
+for grade in $grades; do
+    for mode in $modes; do
+        sdcs+=("$VIEWS/${grade}_$mode.sdc")
+        for extraction in $extractions; do
+            libraries+=("$VIEWS/${grade}_${mode}_$extraction.lib")
+        done
+    done
 done
 
 for view in "$VIEWS/teesta_acq.gds" "$VIEWS/teesta_acq.lef" "$VIEWS/teesta_acq.v" "$VIEWS/teesta_acq.pg.v" \
@@ -58,12 +61,13 @@ done
 # -----------------------------------------------------------------------------
 
 # Each session must end with its done line and print no warning beyond the
-# ones listed for it
+# ones listed for it. The core period reaches a session only where it is
+# passed on.
 session() {
     local step=$1 allowed=$2
     shift 2
     local log=$WORK/$step.log
-    if ! env STEP="$step" WORK="$WORK" "$@" timeout "$SESSION_LIMIT" \
+    if ! env -u CORE_PERIOD_NS STEP="$step" WORK="$WORK" "$@" timeout "$SESSION_LIMIT" \
             openroad -no_init -no_splash -threads 1 -exit scripts/views_check.tcl > "$log" 2>&1; then
         grep -h "VIEWS CHECK FAIL" "$log"
         fail "$step session failed or timed out, see $log"
@@ -83,7 +87,9 @@ session lef            "$none"     LEF="$VIEWS/teesta_acq.lef"
 # A Liberty cell read twice is taken for another corner of the first and
 # compared arc by arc, so every model gets its own session
 for library in "${libraries[@]}"; do
-    session liberty "$none" LIBERTY="$library"
+    voltage=$(basename "$library" .lib | sed -nE 's/.*_(slow|typ|fast)_([0-9]+)p([0-9]+)V_[0-9m]+C$/\2.\3/p')
+    [ -n "$voltage" ] || fail "no corner voltage in the name $(basename "$library")"
+    session liberty "$none" LIBERTY="$library" EXPECT_VOLTAGE="$voltage"
     mv "$WORK/liberty.log" "$WORK/liberty_$(basename "$library" .lib).log"
 done
 
@@ -93,9 +99,59 @@ session netlist        "$none"     NETLIST="$VIEWS/teesta_acq.v" SPEF="${spefs[*
 # netlist is linked from LEF alone
 session supply_netlist 'ORD-2011'  NETLIST="$VIEWS/teesta_acq.pg.v"
 
-for mode in $modes; do
-    session sdc "$none" NETLIST="$VIEWS/teesta_acq.v" SDC="$VIEWS/teesta_acq_$mode.sdc"
-    mv "$WORK/sdc.log" "$WORK/sdc_$mode.log"
+# Each grade's core period and chip-select bound stand in its locked limits
+grade_limits() {
+    python3 - "$1" << 'EOF'
+import sys
+import tomllib
+
+with open(sys.argv[1], "rb") as source:
+    limits = tomllib.load(source)
+
+def clock_period(mode):
+    periods = [clock["period_ns"] for clock in limits["timing"]["clock"]
+               if clock["name"] == "clk" and mode in clock.get("modes", [])]
+    if len(periods) != 1:
+        sys.exit(f"{len(periods)} clk entries for {mode} in {sys.argv[1]}")
+    return periods[0]
+
+print(f'{clock_period("func"):.2f} {clock_period("scan"):.2f} {limits["timing"]["max_delay_ns"]:.2f}')
+EOF
+}
+
+periods=""
+for grade in $grades; do
+    limits=signoff/$grade.limits.toml
+    values=$(grade_limits "$limits") || fail "cannot read the clock and bound limits of $limits"
+    read -r core_period scan_period select_bound <<< "$values"
+    periods="$periods, $grade at $core_period ns"
+
+    for mode in $modes; do
+        view=$VIEWS/${grade}_$mode.sdc
+        grep -n -e CORE_PERIOD_NS -e '::env' "$view" && fail "$(basename "$view") still reads the environment"
+
+        if [ "$mode" = func ]; then
+            clock_period=$core_period
+            bound=$select_bound
+        else
+            clock_period=$scan_period
+            bound=
+        fi
+        session sdc "$none" NETLIST="$VIEWS/teesta_acq.v" SDC="$view" WRITTEN="$WORK/${grade}_$mode.view.sdc" \
+            CLOCK_PERIOD="$clock_period" CORE_PERIOD="$core_period" SELECT_BOUND="$bound"
+        mv "$WORK/sdc.log" "$WORK/sdc_${grade}_$mode.log"
+
+        # The view must time exactly as the project's SDC does at the grade's
+        # period
+        session source_sdc "$none" NETLIST="$VIEWS/teesta_acq.v" SDC="constraints/$mode.sdc" \
+            WRITTEN="$WORK/${grade}_$mode.source.sdc" CORE_PERIOD_NS="$core_period"
+        mv "$WORK/source_sdc.log" "$WORK/source_sdc_${grade}_$mode.log"
+        diff <(grep -v '^#' "$WORK/${grade}_$mode.source.sdc") <(grep -v '^#' "$WORK/${grade}_$mode.view.sdc") \
+            > "$WORK/diff" || {
+            head -5 "$WORK/diff"
+            fail "$(basename "$view") does not time as constraints/$mode.sdc at $core_period ns"
+        }
+    done
 done
 
 timeout "$SESSION_LIMIT" klayout -zz -r scripts/views_check.py \
@@ -129,6 +185,21 @@ for library in "${libraries[@]}"; do
     compare "$WORK/database.signals" "$WORK/liberty.$name.signals"
     compare "$WORK/database.supplies" "$WORK/liberty.$name.supplies"
 done
+
+# Clock insertion falls from the slow to the fast corner in every grade and
+# mode. A model written beside another corner's libraries keeps the slow
+# delays.
+for grade in $grades; do
+    for mode in $modes; do
+        insertions=""
+        for extraction in $extractions; do
+            insertions="$insertions $(cat "$WORK/liberty.${grade}_${mode}_$extraction.insertion")"
+        done
+        echo "$insertions" | awk 'NF == 3 && $1 > $2 && $2 > $3 {found = 1} END {exit !found}' ||
+            fail "${grade}_$mode clk insertion at slow, typical and fast is$insertions ns, not falling"
+    done
+done
+
 compare "$WORK/database.signals" "$WORK/netlist.signals"
 [ ! -s "$WORK/netlist.supplies" ] || fail "the netlist without supplies has supply ports"
 compare "$WORK/database.signals" "$WORK/supply_netlist.signals"
@@ -138,4 +209,4 @@ compare "$WORK/database.instances" "$WORK/supply_netlist.instances"
 # The GDS is the one that DRC and LVS judged
 [ "$(sha256sum < "$GDS")" = "$(sha256sum < "$VIEWS/teesta_acq.gds")" ] || fail "the GDS view is not $GDS"
 
-echo "VIEWS CHECK PASS: $signal_count signals and $(wc -l < "$WORK/database.supplies") supplies agree in every view"
+echo "VIEWS CHECK PASS: $signal_count signals and $(wc -l < "$WORK/database.supplies") supplies agree in every view${periods}"

@@ -90,7 +90,11 @@ proc um {value} {
     return [format "%.3f" [expr {$value / 1000.0}]]
 }
 
-if {$step ni {database lef liberty netlist supply_netlist sdc}} {
+proc same {value expected} {
+    return [expr {abs($value - $expected) < 1e-4}]
+}
+
+if {$step ni {database lef liberty netlist supply_netlist sdc source_sdc}} {
     fail "unknown step"
 }
 
@@ -195,9 +199,30 @@ if {$step eq "liberty"} {
     # Supply pins are not ports of the timer, so they are taken from the text
     # of the model
     set source [open $library]
-    set supplies [lmap {match pin} [regexp -all -inline {pg_pin\(\"([^\"]+)\"\)} [read $source]] {set pin}]
+    set text [read $source]
     close $source
+    set supplies [lmap {match pin} [regexp -all -inline {pg_pin\(\"([^\"]+)\"\)} $text] {set pin}]
     port_lists liberty.$name $signals $supplies
+
+    # Corner of the model
+    if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+        fail "no nom_voltage in $library"
+    }
+    if {![same $voltage $::env(EXPECT_VOLTAGE)]} {
+        fail "$name is characterized at $voltage V, not $::env(EXPECT_VOLTAGE) V"
+    }
+
+    # The clock's insertion shows whether the model carries its own corner's
+    # delays, so it is kept for the comparison across corners
+    set start [string first {pin("clk")} $text]
+    set arc [string first max_clock_tree_path $text $start]
+    set next [string first "pin(" $text [expr {$start + 1}]]
+    if {$start < 0 || $arc < 0 || ($next >= 0 && $arc > $next)
+            || ![regexp -start $arc {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+        fail "no max_clock_tree_path on clk in $library"
+    }
+    write_list liberty.$name.insertion [list $insertion]
+    puts "liberty.$name: $voltage V, clk insertion $insertion ns"
 }
 
 # -----------------------------------------------------------------------------
@@ -278,10 +303,20 @@ if {$step eq "supply_netlist"} {
 }
 
 # -----------------------------------------------------------------------------
-# Constraints of one mode on the netlist
+# Constraints of one grade and mode on the netlist
 # -----------------------------------------------------------------------------
 
-if {$step eq "sdc"} {
+# The hand-off SDC is read without the core period in the environment. The
+# project's SDC is read with the grade's period for the comparison, and
+# both are written back by the timer.
+if {$step in {sdc source_sdc}} {
+    set has_period [info exists ::env(CORE_PERIOD_NS)]
+    if {$step eq "sdc" && $has_period} {
+        fail "CORE_PERIOD_NS is set in the session"
+    }
+    if {$step eq "source_sdc" && !$has_period} {
+        fail "CORE_PERIOD_NS is not set for $::env(SDC)"
+    }
     read_cells 1
     read_netlist $::env(NETLIST)
     if {[catch {read_sdc [readable $::env(SDC)]} message]} {
@@ -291,7 +326,61 @@ if {$step eq "sdc"} {
     if {[llength $clocks] == 0} {
         fail "no clock in $::env(SDC)"
     }
-    puts "sdc [file tail $::env(SDC)]: clocks $clocks"
+    write_sdc $::env(WRITTEN)
+    if {$has_period} {
+        puts "sdc $::env(SDC) at $::env(CORE_PERIOD_NS) ns: clocks $clocks"
+    } else {
+        puts "sdc [file tail $::env(SDC)]: clocks $clocks"
+    }
+}
+
+if {$step eq "sdc"} {
+    set name [file tail $::env(SDC)]
+    set period [get_property [get_clocks clk] period]
+    if {![same $period $::env(CLOCK_PERIOD)]} {
+        fail "$name gives clk [format %.3f $period] ns, not $::env(CLOCK_PERIOD) ns"
+    }
+
+    # Each bound is the grade's core period, but for the chip-select bound of
+    # the functional mode, which also holds the SPI board budget
+    set source [open $::env(WRITTEN)]
+    set text [string map [list "\\\n" " "] [read $source]]
+    close $source
+    set select {}
+    set others 0
+    foreach line [split $text \n] {
+        if {![string match "set_max_delay *" $line]} {
+            continue
+        }
+        if {![regexp {\s([0-9.]+)\s*$} $line -> bound]} {
+            fail "unread bound: $line"
+        }
+        if {[string first {-from [get_ports {spi_cs_n}]} $line] >= 0} {
+            lappend select $bound
+        } elseif {![same $bound $::env(CORE_PERIOD)]} {
+            fail "$name bounds a path at $bound ns, not at the core period of $::env(CORE_PERIOD) ns: $line"
+        } else {
+            incr others
+        }
+    }
+    if {$others == 0} {
+        fail "$name has no bound at the core period"
+    }
+    set expected $::env(SELECT_BOUND)
+    if {$expected eq ""} {
+        if {[llength $select] != 0} {
+            fail "$name bounds spi_cs_n alone at $select ns"
+        }
+        puts "sdc $name: clk [format %.3f $period] ns, $others bounds at $::env(CORE_PERIOD) ns"
+    } else {
+        if {[llength $select] != 1} {
+            fail "$name has [llength $select] chip-select bounds"
+        }
+        if {![same $select $expected]} {
+            fail "$name bounds the chip select at $select ns, not $expected ns"
+        }
+        puts "sdc $name: clk [format %.3f $period] ns, chip select [format %.3f $select] ns, $others other bounds at $::env(CORE_PERIOD) ns"
+    }
 }
 
 puts "VIEWS STEP $step DONE"

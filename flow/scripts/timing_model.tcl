@@ -1,15 +1,16 @@
 # =============================================================================
 # timing_model.tcl
-# Liberty timing model of the chip at one corner
+# Liberty timing model of one grade, mode and corner
 # =============================================================================
 
+set grade  $::env(GRADE)
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 set out    $::env(OUT)
 
 proc fail {message} {
-    global mode corner
-    puts "TIMING MODEL FAIL $mode $corner: $message"
+    global grade mode corner
+    puts "TIMING MODEL FAIL $grade $mode $corner: $message"
     exit 1
 }
 
@@ -97,6 +98,7 @@ puts -nonewline $target $text
 close $target
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+puts "clk period [get_property [get_clocks clk] period] ns"
 
 # -----------------------------------------------------------------------------
 # Model
@@ -164,4 +166,4 @@ if {$voltage_maps eq "" || [regsub {(\n  nom_voltage[^\n]*\n)} $model "\\1$volta
 set target [open $out w]
 puts -nonewline $target $model
 close $target
-puts "TIMING MODEL $mode $corner written to $out"
+puts "TIMING MODEL $grade $mode $corner written to $out"
