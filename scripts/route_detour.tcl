@@ -5,7 +5,6 @@
 
 set detour_limit      2.0
 set detour_path_count 100
-set detour_listed     20
 
 # Nets in a smaller pin box are left out, because the global route's
 # 7.2 um cells set their length
@@ -123,7 +122,7 @@ proc driver_and_loads {net} {
 # -----------------------------------------------------------------------------
 
 proc report_detours {report_file} {
-    global detour_limit detour_floor detour_path_count detour_listed
+    global detour_limit detour_floor detour_path_count
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
@@ -222,9 +221,9 @@ proc report_detours {report_file} {
                    [expr {[[lindex $ends 0] slack] * 1e9}] [llength $ends] \
                    [expr {[[lindex $ends end] slack] * 1e9}]]
 
-    puts $out "\nWorst $detour_listed nets by ratio, lengths in um\n"
+    puts $out "\nEvery detoured net by ratio, lengths in um\n"
     puts $out [format "%-40s %6s %8s %8s %8s  %s" Net Ratio Routed Global "Pin box" "Driver -> loads"]
-    foreach entry [lrange $nets 0 [expr {$detour_listed - 1}]] {
+    foreach entry $detoured {
         lassign $entry name ratio length global pin_box net
         puts $out [format "%-40s %6.2f %8.1f %8.1f %8.1f  %s" \
                        $name $ratio $length $global $pin_box [driver_and_loads $net]]

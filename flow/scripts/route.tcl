@@ -145,7 +145,7 @@ report_detours $::env(OUT_DIR)/detours_global.rpt
 # repair, for sorting by cause (scripts/endpoint_classes.py)
 proc report_failing_paths {file} {
     report_checks -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 \
-        -slack_max 0 -format full -digits 3 > $file
+        -slack_max 0 -format full -fields {input_pins net} -digits 3 > $file
 }
 report_failing_paths $::env(OUT_DIR)/paths_global.rpt
 
