@@ -137,10 +137,28 @@ report_design_area
 report_cell_usage
 
 # Extraction replaces the router's patches in this session, so it runs only
-# after every view is written
-define_process_corner -ext_model_index 0 slow
+# after every view is written. Its result reaches the timer only through a
+# SPEF, written for each corner with the capacitance scaled as the sign-off's
+# extraction scales it (1.12 slow, 0.88 fast). Each adjust_rc factor applies
+# to the extracted values, not on top of the previous call.
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+
+set report_spef $::env(OUT_DIR)/finish_report
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef ${report_spef}_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef ${report_spef}_fast.spef
+read_spef -corner slow ${report_spef}_slow.spef
+read_spef -corner fast ${report_spef}_fast.spef
+file delete ${report_spef}_slow.spef ${report_spef}_fast.spef
+
+# The SDC leaves the clocks ideal, and the database does not keep the
+# propagation that the clock tree stage set
+set_propagated_clock [all_clocks]
+
+report_clock_properties clk
+report_worst_slack -max -digits 4
+report_tns -max -digits 4
+report_worst_slack -min -digits 4
+report_tns -min -digits 4
