@@ -226,7 +226,8 @@ if {[dict get $counts flop] == 0} {
 # -----------------------------------------------------------------------------
 
 # Insertion counts from the clock's arrival at the pad's external pin, so
-# the board driver that the SDC places ahead of the pad is left out
+# the board driver that the SDC places ahead of the pad is left out. The
+# spread compares sink with sink and takes nothing off.
 set pad_arrival [latest_arrival [get_pins pad_clk/pad]]
 if {![string is double -strict $pad_arrival]} {
     fail "no arrival of clk at pad_clk/pad"
@@ -236,7 +237,7 @@ set leaves    [lsort -real -index 0 $leaves]
 set earliest  [lindex $leaves 0]
 set latest    [lindex $leaves end]
 set insertion [expr {[lindex $latest 0] - $pad_arrival}]
-set spread    [expr {$insertion - [lindex $earliest 0]}]
+set spread    [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 puts [format "Clock clk %-4s %-7s sinks %5d (flops and latches %d, SRAM pins %d), gates %d" \
     $mode $corner [llength $leaves] [dict get $counts flop] [dict get $counts sram] [dict get $counts gate]]
 puts [format "Clock clk %-4s %-7s earliest %.3f ns at %s" $mode $corner {*}$earliest]
@@ -248,26 +249,20 @@ if {[llength $gates] > 0} {
 puts [format "Clock clk %-4s %-7s pad pin  %.3f ns" $mode $corner $pad_arrival]
 puts [format "CLOCK %s %s insertion %.3f ns spread %.3f ns" $mode $corner $insertion $spread]
 
-# The limits are those of the 137 MHz core clock. In scan mode clk also
-# drives the sample and SPI trees through the test clock muxes, and those
-# figures are reported only.
+# Both limits hold at every corner in both modes and at both speed grades.
+# In scan mode clk also reaches the sample and SPI flops through the test
+# clock muxes, and those count as sinks like any other.
 set misses {}
 if {[llength $unannotated] > 0} {
     lappend misses "[llength $unannotated] clock drivers without full parasitics"
 }
-if {$mode eq "func" && $corner eq "slow"} {
-    if {$insertion > $insertion_limit} {
-        lappend misses [format "insertion %.3f ns over %.1f ns" $insertion $insertion_limit]
-    }
-    if {$spread > $spread_limit} {
-        lappend misses [format "spread %.3f ns over %.1f ns" $spread $spread_limit]
-    }
+if {$insertion > $insertion_limit} {
+    lappend misses [format "insertion %.3f ns over %.1f ns" $insertion $insertion_limit]
+}
+if {$spread > $spread_limit} {
+    lappend misses [format "spread %.3f ns over %.1f ns" $spread $spread_limit]
 }
 if {[llength $misses] > 0} {
     fail [join $misses ", "]
 }
-if {$mode eq "func" && $corner eq "slow"} {
-    puts "CLOCK CHECK PASS $mode $corner"
-} else {
-    puts "CLOCK CHECK PASS $mode $corner, figures only"
-}
+puts "CLOCK CHECK PASS $mode $corner"
