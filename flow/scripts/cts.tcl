@@ -137,6 +137,38 @@ foreach iterm [$tap_net getITerms] {
 global_connect
 
 # -----------------------------------------------------------------------------
+# Test clock feed
+# -----------------------------------------------------------------------------
+
+# In scan mode the sample and SPI trees hang on clk behind their clock
+# muxes. Fed from leaves of the main tree, they ended about 0.4 ns after its
+# latest sink, so each mux takes its test input from the trunk's end instead
+# and is delayed to the main tree's window further down.
+set test_feed [odb::dbNet_create $block clock_test_feed]
+$test_feed setSigType CLOCK
+set test_driver [odb::dbInst_create $block $trunk_master clock_test_driver]
+$test_driver setLocation {*}[$buffer getLocation]
+$test_driver setPlacementStatus PLACED
+[$test_driver findITerm A] connect [[$buffer findITerm A] getNet]
+[$test_driver findITerm X] connect $test_feed
+
+set test_muxes [dict create]
+foreach port {smp_clk spi_sck} {
+    foreach iterm [[[pad_output $block $port] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A0"} {
+            set test_input [[$iterm getInst] findITerm A1]
+            $test_input disconnect
+            $test_input connect $test_feed
+            dict set test_muxes $port [[$iterm getInst] getName]
+        }
+    }
+}
+if {[dict size $test_muxes] != 2} {
+    error "expected the test clock muxes of smp_clk and spi_sck, found [dict keys $test_muxes]"
+}
+global_connect
+
+# -----------------------------------------------------------------------------
 # Regional drivers in the column
 # -----------------------------------------------------------------------------
 
@@ -243,6 +275,9 @@ set split_nets {}
 foreach name [list [$tap_net getName] [$gate_feed getName] {*}$gated_nets] {
     lappend split_nets {*}[split_by_region $block [$block findNet $name]]
 }
+
+# The test feed's regional nets drive one mux each and get no tree
+split_by_region $block $test_feed
 global_connect
 
 # -----------------------------------------------------------------------------
@@ -306,14 +341,15 @@ proc tree_sinks {iterm} {
     return [list [$inst getName]/[[$iterm getMTerm] getName]]
 }
 
-# Latest rising arrival at a pin, in ns
-proc latest_arrival {pin corner} {
+# Latest rising arrival at a pin, in ns, of one clock or of any
+proc latest_arrival {pin corner {clock *}} {
     set vertex [lindex [[get_pins $pin] vertices] 0]
     set latest 0.0
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {[lindex [$path tag] 1] eq $corner} {
+        set tag  [$path tag]
+        if {[lindex $tag 1] eq $corner && [string match $clock [lindex $tag 3]]} {
             set latest [expr {max($latest, [$path arrival] * 1e9)}]
         }
     }
@@ -435,13 +471,87 @@ dict for {leaf arrivals} $leaves {
 puts "Leaf trimming: $inserted delay cells ahead of $trimmed of [dict size $leaves] leaf buffers"
 global_connect
 
+# -----------------------------------------------------------------------------
+# Test clock balancing
+# -----------------------------------------------------------------------------
+
+# The functional constraints hold test_mode low and cut each mux's test
+# arc, so both are lifted while the sample and SPI trees are timed on clk
+proc test_mode_timing {enable} {
+    set muxes [get_cells {core.clocks.*_clock_mux.*}]
+    unset_case_analysis [get_ports test_mode]
+    if {$enable} {
+        unset_disable_timing -from A1 -to X $muxes
+        set_case_analysis 1 [get_ports test_mode]
+    } else {
+        set_disable_timing -from A1 -to X $muxes
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    sta::find_timing
+}
+
+proc mux_sinks {block mux} {
+    set sinks {}
+    foreach load [[[[$block findInst $mux] findITerm X] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+            lappend sinks {*}[tree_sinks $load]
+        }
+    }
+    return $sinks
+}
+
+proc main_tree_arrivals {block corner} {
+    global balanced_nets
+    set arrivals {}
+    foreach root [subtree_roots $block $balanced_nets] {
+        foreach sink [tree_sinks $root] {
+            lappend arrivals [latest_arrival $sink $corner]
+        }
+    }
+    return $arrivals
+}
+
+# Each muxed tree is centred on the main tree's window at the slow corner
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::find_timing
+    set arrivals [main_tree_arrivals $block slow]
+    set centre [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+
+    test_mode_timing 1
+    set steps [dict create]
+    dict for {port mux} $test_muxes {
+        set arrivals [lmap sink [mux_sinks $block $mux] {latest_arrival $sink slow clk}]
+        set low  [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        if {$low <= 0.0} {
+            error "no arrival of clk behind $mux in test mode"
+        }
+        dict set steps $mux [expr {max(0, round(($centre - ($low + $high) / 2.0) / $clock_balance_step))}]
+        puts [format "Test clock %-8s sinks %4d arrival %.3f to %.3f ns, main tree centre %.3f ns, %d delay cells" \
+            $port [llength $arrivals] $low $high $centre [dict get $steps $mux]]
+    }
+    test_mode_timing 0
+
+    set inserted 0
+    dict for {mux count} $steps {
+        insert_delay_cells $block $balance_master [[$block findInst $mux] findITerm A1] $count
+        incr inserted $count
+    }
+    puts "Test clock pass $pass: $inserted delay cells"
+    if {$inserted == 0} {
+        break
+    }
+    global_connect
+}
+
 legalize_in_fences
 estimate_parasitics -placement
 
 # The timer's latency and skew reports take early against late arrivals,
 # so the spread of the late arrivals at the sinks is printed as well
 proc report_clock_arrivals {} {
-    global block balanced_nets local_nets
+    global block balanced_nets local_nets test_muxes
     set trees [dict create clk $balanced_nets]
     dict for {clock net} $local_nets {
         dict set trees $clock [list $net]
@@ -461,6 +571,17 @@ proc report_clock_arrivals {} {
             puts [format "Clock %-8s %s corner: %5d sinks, latest arrival %.3f to %.3f ns, spread %.3f ns" \
                 $clock $corner [llength $arrivals] $low $high [expr {$high - $low}]]
         }
+
+        set arrivals [main_tree_arrivals $block $corner]
+        test_mode_timing 1
+        dict for {port mux} $test_muxes {
+            lappend arrivals {*}[lmap sink [mux_sinks $block $mux] {latest_arrival $sink $corner clk}]
+        }
+        test_mode_timing 0
+        set low  [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        puts [format "Clock clk test mode %s corner: %5d sinks, latest arrival %.3f to %.3f ns, spread %.3f ns" \
+            $corner [llength $arrivals] $low $high [expr {$high - $low}]]
     }
 }
 report_clock_arrivals
