@@ -180,3 +180,27 @@ input. Three of the five closest hold paths in func and four in scan end
 on a scan data input (``SCD``). The two
 macro end points of the functional mode are not among the five worst in
 scan.
+
+7. Clock spread restated
+========================
+
+The clock check of this run took the ``clk`` pad pin's arrival (0.30 ns
+at slow) off the spread as well as off the insertion, and judged only
+func at slow, so the spread above is understated. The corrected check
+(commit 5c948f1) was run on this run's kept final database with its
+sign-off extraction, at 7.30 ns:
+
+.. table:: Insertion and spread with the corrected clock check (ns)
+
+   ======  ===================  ===================  ===================
+   Mode    Slow                 Typical              Fast
+   ======  ===================  ===================  ===================
+   func    2.713 / 0.505        1.780 / 0.353        1.248 / 0.260
+   scan    3.147 / 0.940        2.015 / 0.587        1.377 / 0.389
+   ======  ===================  ===================  ===================
+
+The latest sink in func is ``core.engine.lane0.multiply.data_im_cos[0][12]``, and in scan
+``core.spi.write_address[3]``. The earliest is
+``capture_buffer0``'s clock pin in every case. Func meets 0.6 ns at every
+corner. Scan misses it at slow, because the sample and SPI trees behind
+their clock muxes end late (design review SG3).

@@ -287,3 +287,27 @@ on the same database, with ``runs/signoff.csv`` holding run G1's figures:
    FAIL  mutants       0 of 2     25 of 30, 13 of 20
 
 The release bars fail on exactly the two pending rows, as for release 1.0.
+
+9. Clock spread restated
+========================
+
+The clock check of this run took the ``clk`` pad pin's arrival (0.30 ns
+at slow) off the spread as well as off the insertion, and judged only
+func at slow, so the spread above is understated. The corrected check
+(commit 5c948f1) was run on this run's kept final database with its
+sign-off extraction, at 7.30 ns:
+
+.. table:: Insertion and spread with the corrected clock check (ns)
+
+   ======  ===================  ===================  ===================
+   Mode    Slow                 Typical              Fast
+   ======  ===================  ===================  ===================
+   func    2.703 / 0.542        1.766 / 0.383        1.233 / 0.285
+   scan    3.084 / 0.923        1.964 / 0.581        1.336 / 0.388
+   ======  ===================  ===================  ===================
+
+The latest sink in func is ``core.engine.lane0.multiply.data_re_sin[1][10]``, and in scan
+``core.spi.write_address[3]``. The earliest is
+``capture_buffer0``'s clock pin in every case. Func meets 0.6 ns at every
+corner. Scan misses it at slow, because the sample and SPI trees behind
+their clock muxes end late (design review SG3).

@@ -62,7 +62,8 @@ cedde81, whose flow is that of eec18ad; its figures were in
 `runs/signoff.csv` up to run G1): SIGNOFF OPEN, 27 checks passed, among them slack,
 electrical, clocks, power, ir, drc, lvs, antenna, gatesim and equiv. Open
 under `tb/pending`: mutants and routing (the `tool:` row). On run E4's
-database `clock_check.sh` (insertion 2.713 ns, spread 0.208 ns),
+database `clock_check.sh` (insertion 2.713 ns, spread then given as
+0.208 ns and understated, see the table below),
 `em_check.py` (worst 57.7% of half the limit, on a Metal1 rail),
 `trunk_check.tcl` and `check_floorplan.tcl` (51.9%) passed, run by hand
 from the same database and sign-off output, and so did the steps that
@@ -102,7 +103,7 @@ figures agree.
 | Coverage | 90% lines and branches | 99.15% lines, 98.64% branches | E3 sign-off |
 | Mutants | 85% all, 70% control | 83% (25 of 30), 65% (13 of 20) | E3 sign-off |
 | Crossings, structure, constrained, exceptions, sdc | pass | pass (chip-select bound 16 + 7.30 = 23.30 ns from its port) | E3 sign-off |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 2.713 ns from the pad pin, 0.208 ns spread at slow in func (run D: 3.555, 0.436); in scan 3.147 ns and 0.642 ns, figures only | E3 final, `clock_check.sh` |
+| Insertion delay, skew | 3.5 ns, 0.6 ns, every corner, both modes | insertion 2.713 ns from the pad pin at slow in func (scan 3.147 ns). Spread restated with the corrected check (commit 5c948f1) on run E5's database: func 0.505, 0.353 and 0.260 ns at slow, typical and fast; scan **0.940 ns at slow, over 0.6 ns**, 0.587 and 0.389 ns. The spread first given here (0.208 ns in func, 0.642 ns in scan, judged in func at slow only) was understated: the check also took the pad pin's arrival (0.30 ns at slow) off the spread | E5 final, corrected `clock_check.tcl` |
 | Clock-pin slew at typical | 150 ps | 68.5 ps | E3 sign-off |
 | Peak power | both lanes, product and grid update with capture | 183.5 mW (9.1 mW in the pads) over the overlap window (224,697 to 225,157 ns) | E3 sign-off |
 | Static IR drop at peak | 1.6% | VDD 1.15%, VSS 0.89% | E4 sign-off (run E3 the same) |
@@ -188,7 +189,7 @@ also run by `make signoff`), documents and run records.
 | Wire length | 3.785 m | 3.799 m |
 | Peak power | 183.5 mW | 183.5 mW |
 | Static IR drop | VDD 1.15%, VSS 0.89% | VDD 1.149%, VSS 0.891% |
-| Insertion delay and spread, func, slow | 2.713 and 0.208 ns | 2.703 and 0.244 ns (scan 3.084 and 0.626 ns, figures only) |
+| Insertion delay and spread at slow, restated with the corrected check (commit 5c948f1) | func 2.713 and 0.505 ns; scan 3.147 and **0.940 ns** | func 2.703 and 0.542 ns (0.383 typical, 0.285 fast); scan 3.084 and **0.923 ns** (0.581 typical, 0.388 fast). First given as 0.244 ns in func and 0.626 ns in scan, which was understated: the check also took the pad pin's arrival off the spread |
 | Electromigration (share of half the limit) | 57.7% | 58.5% on a Metal1 rail (VSS) |
 | DRC, LVS | pass | pass |
 
@@ -208,18 +209,18 @@ change to that database would meet.
 |---|---|---|
 | Setup margin at slow in func | 1.6 ps (3.3 ps before the finish stage), on `core.engine.lane1.b_in[16]` to `multiply.data_re_sin[2][17]`: any change that lengthens that path can turn it negative | +0.168 ns, on `core.detect.candidate_key[12]` to `semi_value[0]` inside detection's fence; the finish stage takes 2 ps of it |
 | The ECO's own estimate times a changed net as a straight wire and can disagree with the extraction either way | No: both ECO rounds of run E3, which run E5 repeated, were timed afterwards on the extraction and each left the failing figures better (`runs/E3_detour_eco.rst`, section 3) | No: every round is judged on the extraction and dropped if worse (1 ps tolerance). The estimate twice called the last hold endpoint met while the extraction read -7 ps; the fourth round mends such endpoints on the extraction |
-| The finish stage's own timing report prints a worst hold of -0.63 ns (two corners in one session, parasitics extracted for the slow corner only; the cause was not traced further) | No target fails; the sign-off reads +0.0075 ns | No target fails; the sign-off reads +0.0236 ns. Nothing in the flow judges by that report |
+| The finish stage's own timing report printed a worst hold of -0.63 ns. The cause is traced: that session timed ideal clocks with no parasitics, since its extraction never reached the timer. Fixed in commit 635ec74 (the stage now reads a SPEF for each corner and propagates the clocks; rerun on run G1's database it prints the sign-off's +0.1680 and +0.0236 ns) | No target fails; the sign-off reads +0.0075 ns | No target fails; the sign-off reads +0.0236 ns. Nothing in the flow judged by that report |
 | An unfenced cell over a macro with no fenced neighbour is moved to the column's centre line before each legalization | Yes, in the second ECO round of runs E3 and E5: slew buffer `wire23593` (`sg13g2_buf_8`, on the net to `spectrum_composite` pin `A_DIN[13]`) stands at the column, 358 um from its driver and 827 um from its load; slew passes at every corner | No: the rule acts only up to routing; the ECO logs of run G1 show 0 cells moved to the column and one moved beside its macro, 28.6 um from its driver |
 | 56 nets route at more than twice their pin box after the repair at global route (worst 4.36); the ECO buffers only those on near-failing paths | No target fails. The placement does not prevent them (engine cells on both sides of the east and west macro rows) | The same: the flow up to routing is unchanged apart from the spares |
 | Only detection is fenced: the placer handles a fence only as its bounding box and counts every blockage against every fence, and the legalizer takes every site in a fence as valid | No. The engine's three-part region and the blockage keep-outs were not used (physical design, sections 1.4 and 1.5) | The same |
-| Scan-mode clock spread (figures only): in shift the SPI and sample trees take `clk` through their clock muxes and are not balanced against the core tree | 0.642 ns; scan hold met at every corner (+0.020 ns at fast) | 0.626 ns; scan hold met at every corner (+0.0239 ns at fast) |
+| Scan-mode clock spread misses 0.6 ns at slow: in shift the SPI and sample trees take `clk` through their clock muxes and are not balanced against the core tree (design review SG3). The clock check of both releases reported it as figures only, and understated it | Yes: 0.940 ns at slow with the corrected check (first reported as 0.642 ns); scan hold met at every corner (+0.020 ns at fast) | Yes: 0.923 ns at slow (first reported as 0.626 ns); scan hold met at every corner (+0.0239 ns at fast) |
 | The router's rule check reports one Metal2 spacing marker between two overlapping shapes of `clock_trunk_net_4` | No: the kit's deck in the whole sign-off finds no marker there | Not seen: on run G1 the finish stage's rule checks round the seven widened stubs report no marker (the reports are empty) |
 | Strict antenna deck: two nets that end on gates inside `core.detect.grid_bank1.macro` and `grid_bank3.macro` reach cumulative ratios of 214.5 and 210.0, over the deck's 200 (the kit's deck, which the sign-off runs, passes) | Not run on release 1.0 | Under the bar of 220 that the sign-off tool's closing guide lets stand (`scripts/antenna_strict.sh`); which macro pin each gate belongs to was not traced |
 | Spare cells | None in the base layers: any logic fix after tapeout needs new base masks | 108 clusters; the trial change took three spares of one cluster |
 | A change that needs a constant 1 | - | `make eco_metal` fails with a message: the spare tie-high was dropped in the design review, so there is none to take |
 | A used spare flop has no reserved clock slot (design review S3) | - | Its clock must be routed to the nearest tree leaf by hand, with the skew that this brings |
 | A spare buffer helps only within about 50 um of a driver (design review S7) | - | A long net needs a chain of spares, or new base masks |
-| `signoff/teesta_acq_eco.toml` repeats much of `teesta_acq.toml`, because an include cannot override `[files]` | - | A change to the chip's configuration must be made in both |
+| `signoff/teesta_acq_eco.toml` repeated much of `teesta_acq.toml`, because an include cannot override `[files]` | - | Yes at its release commit. Since commit ced5276 both grades' chip and ECO configurations include the shared `signoff/teesta_acq_chip.toml` |
 
 The chip is one flat level, so there is no flat timing across a hierarchy
 to check.
