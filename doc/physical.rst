@@ -754,3 +754,46 @@ every rule (Metal2 40.8% global, smallest 800 um window 31.6%), and its
 Metal2 to Metal5 width, spacing and filler rules gave no marker. The added
 fill is not seen by the sign-off's extraction, which works from the DEF.
 The step takes about 30 minutes and 12.5 GB.
+
+10. Speed grade 145 MHz
+=======================
+
+10.1 Budget of a register-to-register path
+------------------------------------------
+
+The 145 MHz grade runs the core clock at 6.90 ns on the same database as
+the 137 MHz grade. At the slow corner (1.08 V, 125 C) a path between two
+scan flops on ``clk`` has the budget below. The clock-to-output and setup
+figures are those of the worst paths of run G1's sign-off and of run H0.
+
+.. table:: Register-to-register budget at the slow corner
+
+   ============================================  ===========  ===========
+   Item                                          6.90 ns      7.30 ns
+   ============================================  ===========  ===========
+   period                                        6.90         7.30
+   setup uncertainty                             -0.25        -0.25
+   clock-to-output, ``sg13g2_sdfrbpq_1``/``_2``  -0.40..0.65  -0.40..0.65
+   setup time of the capturing scan flop         -0.33..0.39  -0.33..0.39
+   launch after capture, after reconvergence     -0.02..0.10  -0.02..0.10
+   left for logic and wire                       5.2..5.8     5.6..6.2
+   the same before the late derate of 1.05       5.0..5.5     5.3..5.9
+   ============================================  ===========  ===========
+
+The grade therefore takes about 0.4 ns from every path, and each of the
+classes that fail in run H0 (``runs/H0_grade145_measure.rst``) must give
+that back by structure, not by repair.
+
+10.2 Macro read arcs
+--------------------
+
+Each SRAM wrapper registers its read data. At the slow corner a macro's
+clock-to-output is 5.13 to 5.49 ns at the tree's slew. With the read
+register at the pin face (under 0.1 ns of wire), its setup time of about
+0.33 ns and 0.25 ns of uncertainty, the arc needs about 5.9 ns against
+6.90, and leaves about 0.7 ns for the difference between the macro's and
+the register's clock arrival and for the wire to the register. In run
+G1 the read register of ``spectrum_reference`` stands about 1 ns of
+buffers and wire away from the pin, which misses 6.90 ns by 0.05 ns. No
+macro clock offset is used, because the spread bar of 0.6 ns (section 7)
+has no room for one.

@@ -103,8 +103,10 @@ widened stub (18 violations).
    ``clock_check.sh``     latest arrival of ``clk`` at every flop, latch and
                           SRAM clock pin in each mode and corner, one corner a
                           session on the sign-off's SPEF; insertion from the
-                          ``clk`` pad pin at most 3.5 ns and spread at most
-                          0.6 ns at the slow corner in func
+                          ``clk`` pad pin at most 3.5 ns, and spread (latest
+                          minus earliest arrival) at most 0.6 ns, at every
+                          corner in func and scan; failed by a copy of a
+                          slow SPEF with one leaf made 0.19 ns late
    ``em_check.py``        every supply strap and via at 1.25 times the
                           sign-off's currents against half the technology
                           LEF's DC limit

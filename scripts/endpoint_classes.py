@@ -11,10 +11,15 @@ from collections import OrderedDict
 
 # Classes by start and end point, first match wins
 CLASSES = [
-    ("grid add", r"core\.detect\.(grid_bank\d\.read_data|bank_read_data)", r"core\.detect\.(candidate_key|grid_bank\d\.macro)"),
-    ("detection compare", None, r"core\.detect\.semi_value"),
+    ("grid add", r"core\.detect\.(grid_bank\d\.read_data|bank_read_data|power)\[",
+     r"core\.detect\.(candidate_key|write_clamped|grid_bank\d\.macro)"),
+    ("detection compare", r"core\.detect\.candidate_key", r"core\.detect\.(semi_value|semi_output)"),
+    ("detection squares", None, r"core\.detect\.lane_squares"),
     ("lane multipliers", r"core\.engine\.lane\d\.multiply\.", None),
     ("lane multipliers", None, r"core\.engine\.lane\d\.multiply\."),
+    ("product multiplier", r"core\.engine\.product\.multiply\.", None),
+    ("product multiplier", None, r"core\.engine\.product\.multiply\."),
+    ("lane add", None, r"core\.engine\.lane\d\.(high|low)\["),
     ("crossbar", r"core\.engine\.(crossbar_bank|bank_read_data|bank_write_data|bank_read_address|bank_write_address)", None),
     ("crossbar", None, r"core\.engine\.(crossbar_bank|bank_read_data|bank_write_data|bank_read_address|bank_write_address)"),
 ]
@@ -129,7 +134,7 @@ def main():
             lines = open(arguments.detours).read().splitlines()
         except OSError as error:
             fail(f"cannot read {arguments.detours}: {error}")
-        counted = [line for line in lines if line.startswith("Detoured ")]
+        counted = [line for line in lines if re.match(r"^Detoured\s+\d+ nets", line)]
         if len(counted) != 1 or "Every detoured net by ratio, lengths in um" not in lines:
             fail(f"{arguments.detours} has no count or list of detoured nets")
         listing = lines.index("Every detoured net by ratio, lengths in um") + 3

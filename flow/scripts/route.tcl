@@ -170,6 +170,16 @@ set_case_analysis 0 [get_ports test_mode]
 reroute_changes design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 reroute_changes setup
+
+# The chains that the repair strings are taken out, and the paths through
+# them are repaired again by sizing alone
+source [file dirname [info script]]/buffer_chains.tcl
+if {[remove_buffer_chains 3] > 0} {
+    reroute_changes chains
+    report_worst_slack -max
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+    reroute_changes chains_sized
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 reroute_changes hold
