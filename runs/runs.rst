@@ -74,7 +74,16 @@ the stage does not give.
    G1    00dac68     ECO 3       +0.170      -           -0.0070    -         0    -               G1_release11
    G1    00dac68     ECO 4       +0.170      -           +0.0229    -         0    -               G1_release11
    G1    00dac68     final       +0.168      -           +0.0236    -         0    52.3% of 2,015  G1_release11
+   G1@   00dac68     final       -0.232      -11.62      +0.0236    -         0    -               H0_grade145_measure
+   H0    ced5276     placement   -0.96       -21.7       -          -         -    50% of 2,015    H0_grade145_measure
+   H0    ced5276     clock tree  +0.01       0.0         +0.03      -         -    52% of 2,015    H0_grade145_measure
+   H0    ced5276     global rt   -0.477      -13.27      +0.03      0         -    52% of 2,015    H0_grade145_measure
+   H0b   66e923a     global rt   -0.248      -3.05       +0.03      0         -    52% of 2,015    H0_grade145_measure
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
+
+From run G1@ on, the figures are at the 145 MHz grade's core clock of
+6.90 ns. G1@ is run G1's final database judged at 6.90 ns on the
+sign-off's extraction; H0 and H0b were built at 6.90 ns.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
