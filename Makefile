@@ -89,10 +89,10 @@ $(STAMPS)/place.sha: flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/sc
 $(STAMPS)/resize.sha: flow/scripts/resize.tcl
 	$(stamp)
 
-$(STAMPS)/cts.sha: flow/scripts/cts.tcl constraints/func.sdc $(FLOW_DESIGN)
+$(STAMPS)/cts.sha: flow/scripts/cts.tcl flow/scripts/buffer_chains.tcl constraints/func.sdc $(FLOW_DESIGN)
 	$(stamp)
 
-$(STAMPS)/route.sha: flow/scripts/route.tcl scripts/route_detour.tcl
+$(STAMPS)/route.sha: flow/scripts/route.tcl flow/scripts/buffer_chains.tcl scripts/route_detour.tcl
 	$(stamp)
 
 $(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_judge.py flow/scripts/fences.tcl flow/settings.tcl

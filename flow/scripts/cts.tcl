@@ -598,6 +598,13 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Chains of repair buffers are cut back as at global route
+source [file dirname [info script]]/buffer_chains.tcl
+if {[remove_buffer_chains 3] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+}
 repair_timing -hold  -hold_margin  $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 legalize_in_fences
