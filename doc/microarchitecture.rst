@@ -204,8 +204,9 @@ corner. The main latencies are listed below.
    ===============================  ==========================================
    Path                             Stages
    ===============================  ==========================================
-   Complex multiply (lanes,         three multiply stages (nibble products,
-   product, derotator)              byte sums, join) and one add
+   Complex multiply (lanes,         three multiply stages (nibble sums in
+   product, derotator)              three segments, byte sums, join) and
+                                    one add
    Sine and cosine tables           folded index, table, sign and swap, each
                                     registered
    Detection power                  two squaring stages, sum, shift

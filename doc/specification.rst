@@ -542,8 +542,9 @@ banks.
 The estimate counted a butterfly lane with its share of detection at about
 5,500 cells, and the multipliers and squarers are far larger than that
 allowed. Each complex multiplier (one in each lane, and one in the spectral
-product that also serves the derotator) forms sixteen 16 by 5-bit nibble
-products and sums them over three pipeline stages. Synthesized alone, one
+product that also serves the derotator) forms, for each coefficient nibble
+and each of the real and imaginary parts, the sum of two 16 by 4-bit
+products, and joins them over three pipeline stages. Synthesized alone, one
 multiplier maps to about 7,000 cells and each of the eight squarers of
 detection to about 900, about 28,500 cells together. This is an estimate,
 since the chip's synthesis shares and buffers logic across module
