@@ -61,9 +61,29 @@ proc remove_buffer_chains {min_length} {
         }
     }
 
-    puts "Buffer chains of $min_length or more: $chains, [llength $removed] buffers removed"
-    if {[llength $removed] > 0} {
-        remove_buffers {*}$removed
+    puts "Buffer chains of $min_length or more: $chains, [llength $removed] buffers to remove"
+    if {[llength $removed] == 0} {
+        return 0
     }
+
+    remove_named_buffers $removed
     return [llength $removed]
+}
+
+# remove_buffers strips every buffer, the clock tree too, when one of its
+# names matches nothing, so every name is resolved first and the instance
+# count is checked afterwards
+proc remove_named_buffers {names} {
+    set block [ord::get_db_block]
+    set found [get_cells -quiet $names]
+    if {[llength $names] == 0 || [llength $found] != [llength $names]} {
+        error "buffer removal: [llength $names] names resolve to [llength $found] cells"
+    }
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$names
+    set after [llength [$block getInsts]]
+    if {$before - $after != [llength $names]} {
+        error "buffer removal: [expr {$before - $after}] instances removed instead of [llength $names]"
+    }
+    puts "Buffers removed: $before instances before, $after after"
 }
