@@ -487,7 +487,170 @@ dispositions are listed below.
      - Clusters keep out of those bands.
      - ``check_floorplan.tcl`` spares over macros
 
-6. Open items
+6. Review of the fixes for the 145 MHz grade
+============================================
+
+The plan's section on the 145 MHz grade was first reviewed on its own
+(findings SG1 to SG4 below). The fixes made for it were then reviewed
+before the first full run at 6.90 ns. That review read the requirements,
+the plan, the fixes and the records of runs G1 and H0, and worked cases
+with small timer sessions on the databases of runs H0, H0b, G1 (on the
+sign-off's extraction at 6.90 ns) and the region trial, and with a
+simulation of the multiplier. It ran no flow stage and no sign-off, so
+every figure of runs H0 and H0b below is a flow estimate.
+
+.. list-table:: Findings of the plan review for the 145 MHz grade
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG1
+     - The grid's one-cycle add from ``grid_bank0.read_data[1]`` to
+       ``candidate_key[20]`` is +0.203 ns on run G1, so about -0.20 ns at
+       6.90 ns, and no SRAM remedy reaches it.
+     - high
+     - An adder and write register for each grid bank beside its pin
+       face; the add stays one cycle.
+     - run H0 (the add fails at -0.477 ns after repair at global route);
+       the detection change is not yet on the main line
+   * - SG2
+     - The clock check took the pad pin's arrival off the spread, so run
+       G1's 0.244 ns is really 0.542 ns, and it judged only func at slow.
+     - high
+     - Spread as latest minus earliest arrival, judged in both modes at
+       every corner; no macro clock offset.
+     - the corrected ``clock_check.tcl`` (commit 5c948f1), failed by a
+       SPEF with one leaf 0.19 ns late; releases 1.0 and 1.1 restated
+   * - SG3
+     - In shift the sample and SPI trees end about 0.38 ns late: 0.923 ns
+       on run G1 with the corrected check.
+     - high
+     - The muxes take their test clock from the trunk's end and are
+       balanced against the core tree.
+     - ``cts.tcl`` (commit 1258f9c): 0.937 to 0.488 ns at slow on run
+       H0's placement estimate; no routed run yet
+   * - SG4
+     - The engine region does not fit beside its banks, and the lane
+       multiplier is about -0.40 ns at 6.90 ns.
+     - high
+     - A region for the lanes, crossbar and twiddle tables only; the
+       multiplier retimed within its three stages.
+     - multiplier: commit ee1b572 (no multiplier path fails at global
+       route); region: trials at global route only
+
+.. list-table:: Findings of the review of the fixes
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``remove_buffers`` with one unmatched name removed 7,982 buffers of
+       run H0's global route database, the clock tree among them. The
+       chain removal guarded only against an empty list.
+     - medium
+     - Names are resolved first, and the instance count must fall by
+       exactly their number, or the stage stops.
+     - ``remove_named_buffers`` in ``buffer_chains.tcl``, seen failing on
+       an unknown name, an empty list and a session without Liberty
+   * - V2
+     - The ECO rounds repair setup with buffering and cannot remove
+       buffers, so they can string new chains (13 to 32 cells, up to
+       4.2 ns, were seen before repair cuts).
+     - medium
+     - Count the chains in each round, and treat a new chain as worse, or
+       repair by sizing only in the ECO.
+     - not yet done; open
+   * - V3
+     - Nothing repairs slew or capacitance after a cut. On run H0 every
+       chain spans at most 26 um, but a chain whose head stands at the
+       driver and tail at a far load would leave a ``buf_1`` on the wire.
+     - low
+     - Cut only chains that lie within about 50 um of their farthest
+       load, or run ``repair_design`` before the sizing repair.
+     - sign-off ``electrical`` on the first routed run; open
+   * - V4
+     - The test clock balance can end short: the route stage later splits
+       nets of more than 8 loads under the SPI mux, a delay cell moves
+       the tree by about 0.10 ns against a planned step of 0.16 ns, and
+       the stage fails on no spread.
+     - medium
+     - Split fanout before balancing, measure the step, and stop on a
+       test-mode spread over about 0.5 ns.
+     - the clock check on the first routed run; the stage check is open
+   * - V5
+     - Scan hold across the boundary between the muxed trees and the core
+       tree is repaired only by the ECO (one chain-input endpoint at
+       -0.535 ns at the tree stage; ``spi.write_request`` to its
+       synchronizer falls from +0.141 to +0.054 ns at fast).
+     - low
+     - Run the tree and global route hold repairs in scan mode as well.
+     - sign-off ``slack`` hold in scan at fast
+   * - V6
+     - The clock check does not tie its SPEF to the database, so another
+       extraction with the same clock net names would be read.
+     - low
+     - Fail on missing objects when the SPEF is read, or compare design
+       name and net count.
+     - open
+   * - V7
+     - The region trial's detection and product misses run through chains
+       of 32 repair buffers (4.17 and 3.89 ns), and it ran on the old
+       flow and multiplier.
+     - medium
+     - Rerun the region on the current flow before judging it.
+     - run H1a (region with chain removal) and run H1n (without region)
+   * - V8
+     - With the engine region the spare clusters in channel E join its
+       group only by position, and the spare control reach reads
+       114.6 um against 110 um at global route.
+     - medium
+     - ``spares.tcl`` handles every fence, and control cells are covered
+       at about 85 um.
+     - ``check_floorplan.tcl`` on the region run; open
+   * - V9
+     - The per-bank adder still takes the lane's power across the column,
+       964 um between a west and an east bank's data pins, and the
+       compare now crosses it.
+     - low
+     - One power register per bank at each pin face if the reports show
+       the add short (96 flops, about 6,000 um2).
+     - the grade's timing reports of ``write_sum`` and ``semi_value``
+   * - V10
+     - On run G1 at 6.90 ns, 95 hold delay cells in front of grid data
+       pins also drive detection logic; their worst paths all end at
+       ``semi_value``, five of them negative (down to -0.232 ns).
+     - high
+     - Put the SRAM input hold delays at each macro pin alone, before the
+       flow's hold repair.
+     - a check that no delay cell reaches both a macro input and other
+       logic (run G1 fails it with 102); open
+   * - V11
+     - Read registers are not at the pin faces: on run G1 the median is
+       99 um from the data pin and the worst 1,137 um; 269 are over
+       100 um, and ``spectrum_reference`` ``A_DOUT[7]`` misses 6.90 ns by
+       0.053 ns through 0.99 ns of buffers.
+     - high
+     - Place each wrapper's read register beside its data pin, outside
+       the keep-out, before global placement, and check the distance.
+     - a floorplan check verdict on the distance; open
+   * - V12
+     - No fault found in the retimed multiplier: 3,719,124 vectors
+       against exact products, every combination of 26 edge values, and
+       widths 10 to 18; a moved segment carry was caught.
+     - -
+     - None.
+     - the reviewer's simulation; bench, gate-level simulation and
+       ``rtl`` at sign-off
+
+7. Open items
 =============
 
 S1 is only partly closed. The window averages over the coarse pass, in which
