@@ -89,13 +89,13 @@ $(STAMPS)/place.sha: flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/sc
 $(STAMPS)/resize.sha: flow/scripts/resize.tcl
 	$(stamp)
 
-$(STAMPS)/cts.sha: flow/scripts/cts.tcl flow/scripts/buffer_chains.tcl constraints/func.sdc $(FLOW_DESIGN)
+$(STAMPS)/cts.sha: flow/scripts/cts.tcl flow/scripts/buffer_chains.tcl flow/scripts/macro_hold.tcl constraints/func.sdc $(FLOW_DESIGN)
 	$(stamp)
 
-$(STAMPS)/route.sha: flow/scripts/route.tcl flow/scripts/buffer_chains.tcl scripts/route_detour.tcl
+$(STAMPS)/route.sha: flow/scripts/route.tcl flow/scripts/buffer_chains.tcl flow/scripts/macro_hold.tcl scripts/route_detour.tcl
 	$(stamp)
 
-$(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_judge.py flow/scripts/fences.tcl flow/settings.tcl
+$(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/macro_hold.tcl flow/scripts/eco_common.tcl flow/scripts/eco_judge.py flow/scripts/fences.tcl flow/settings.tcl
 	$(stamp)
 
 $(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py flow/scripts/density_fill.py flow/scripts/trunk_stubs.tcl

@@ -85,6 +85,11 @@ set clock_leaf_step          0.12
 set setup_margin 0.0
 set hold_margin  0.03
 
+# Delay cells put at an SRAM input pin ahead of the hold repair, at most
+# macro_hold_steps a pin
+set macro_hold_delay sg13g2_dlygate4sd3_1
+set macro_hold_steps 8
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

@@ -655,6 +655,56 @@ verdict "spares off chains" [expr {$spare_flops > 0 && [llength $chained_spares]
     "$spare_flops spare flops, [llength $chained_spares] on a chain [lrange $chained_spares 0 4]"
 
 # -----------------------------------------------------------------------------
+# Hold delays at SRAM inputs
+# -----------------------------------------------------------------------------
+
+# A delay cell whose fanout, through buffers and other delay cells, reaches
+# both an SRAM input and other logic also delays that logic
+proc delay_reach {inst depth} {
+    set macro 0
+    set logic 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set master [[$load getInst] getMaster]
+            set name   [$master getName]
+            if {[$master isBlock]} {
+                set macro 1
+            } elseif {[string match sg13g2_antenna* $name]} {
+                continue
+            } elseif {$depth < 8 && [regexp {^sg13g2_(buf|dlygate)} $name]} {
+                lassign [delay_reach [$load getInst] [expr {$depth + 1}]] below_macro below_logic
+                set macro [expr {$macro || $below_macro}]
+                set logic [expr {$logic || $below_logic}]
+            } else {
+                set logic 1
+            }
+        }
+    }
+    return [list $macro $logic]
+}
+
+set delay_cells 0
+set shared_delays {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr delay_cells
+    lassign [delay_reach $inst 0] macro logic
+    if {$macro && $logic} {
+        lappend shared_delays [$inst getName]
+    }
+}
+verdict "hold delays at SRAM inputs" [expr {[llength $shared_delays] == 0}] \
+    "$delay_cells delay cells, [llength $shared_delays] reach an SRAM input and other logic [lrange $shared_delays 0 4]"
+
+# -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
 

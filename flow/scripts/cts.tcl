@@ -605,6 +605,11 @@ if {[remove_buffer_chains 3] > 0} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
 }
+
+source [file dirname [info script]]/macro_hold.tcl
+repair_macro_input_hold $hold_margin $macro_hold_delay $macro_hold_steps macro_hold_tree
+legalize_in_fences
+estimate_parasitics -placement
 repair_timing -hold  -hold_margin  $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 legalize_in_fences

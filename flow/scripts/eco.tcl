@@ -328,6 +328,8 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
     }
 }
 
+source [file dirname [info script]]/macro_hold.tcl
+repair_macro_input_hold $eco_hold_margin $delay_master 8 macro_hold_$::env(ECO)
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Runs F1 and F2 read +0.020 ns after the hold repair of their second and
