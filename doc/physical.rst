@@ -142,7 +142,10 @@ far from its pins: the second ECO round of runs E3 and E5 moved slew buffer
 ``wire23593`` to the column, 358 um from its driver and 827 um from its
 SRAM load.
 
-The engine is not fenced. Its cells serve the work banks in channel E and
+The engine is not fenced. A region for its lanes, crossbar and twiddle
+tables in channel E was tried for the 145 MHz grade (run H1a) and not
+taken, because detection's grid add lost more than the engine gained.
+Its cells serve the work banks in channel E and
 the spectrum memories in channel C, which only the column joins, and the
 placer handles a fence only as one box. The legalizer also takes every
 site inside a fence as valid, so a fence must hold whole rows only, with no
@@ -523,12 +526,23 @@ latest arrival. On the timing-driven placement this put 661 cells ahead of
 604 of 1,173 leaves and narrowed the spread of the late arrivals from
 0.640 ns to 0.521 ns (run B, placement parasitics).
 
+In shift the sample and SPI trees hang on ``clk`` behind their clock
+muxes. Fed from leaves of the core tree, they ended about 0.4 ns after its
+latest sink. Each mux therefore takes its test input from a trunk tap of
+its own, ``clock_test_driver``, beside the trunk's last buffer, and gets
+``sg13g2_buf_2`` cells in front of that input until the midpoint of its
+tree sits at the centre of the core tree's window at the slow corner, in
+up to three passes. The functional side of the muxes is not touched.
+
 The targets are an insertion delay of at most 3.5 ns from the pad and a
-skew of at most 0.6 ns between the late arrivals of the core clock's
-sinks. Insertion delay is taken from the arrival at the ``clk`` pad's
-external pin to the latest arrival at a sink, so it holds the pad cell but
-not the board driver that the constraints place ahead of the pad
-(0.30 ns at the slow corner). The spread of the late arrivals is the skew.
+skew of at most 0.6 ns, at every corner in both modes. Insertion delay is
+taken from the arrival at the ``clk`` pad's external pin to the latest
+arrival at a sink, so it holds the pad cell but not the board driver that
+the constraints place ahead of the pad (0.30 ns at the slow corner). The
+skew is the spread of the late arrivals over every flip-flop, latch and
+SRAM clock pin, the latest minus the earliest. Releases 1.0 and 1.1 took
+the pad pin's arrival off the spread as well, which understated it by
+about 0.30 ns.
 
 The timer's own latency and skew reports compare early with late arrivals,
 so they include the 5% derate on both sides. The flow prints them next to
@@ -547,6 +561,22 @@ electrical repair buffers that net, and setup and then hold are repaired at
 both corners, with a hold margin of 0.03 ns. The hold cells of the SRAM
 inputs are legalized outside the 40 um keep-out of each pin face, at the
 edge of the channel.
+
+After the setup repair, every run of three or more ``rebuffer`` cells that
+each drive only the next is cut back to its first cell, and those paths
+are repaired again by sizing alone. The repair strings such chains within
+a few microns (25 ``sg13g2_buf_1`` cells, 2.97 ns, on run H0's worst
+path). Every name is resolved and the instance count checked before and
+after the removal, since an unmatched name makes the removal strip every
+buffer, the clock tree too.
+
+Before the hold repair, each SRAM input that fails hold gets delay cells
+of its own, right at the pin. Left to the repair, the delay went in at a
+driver further up and also delayed the logic sharing that net (run G1:
+102 delay cells, 95 of them ahead of detection's compare). The same step
+runs before the hold repair at global route and in every ECO round, and
+the floorplan check fails on any delay cell that reaches both an SRAM
+input and other logic.
 
 8. Routing
 ==========
