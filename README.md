@@ -22,7 +22,9 @@ cells by unit.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of run G1's final
+The design is **not signed off**. Release 1.2, a 145 MHz grade signed off
+with the 137 MHz grade on one database, is in progress (section below)
+and not released. The whole sign-off of run G1's final
 database, the base of **release 1.1** (a clean-clone `make signoff` of
 commit 00dac68, with spare cells and four ECO rounds), ends in SIGNOFF
 OPEN with only the mutant bars and the `tool:` row of `routing:top_layer`
@@ -114,6 +116,61 @@ figures agree.
 | Trunk at double width | every segment | passes: 7 pin-access stubs widened to 0.40 um by the finish stage, none left narrow | E3 final, `trunk_check.tcl` |
 | Scan shift | four chains | passes, 3,438 shift cycles at 25 MHz on the final netlist | E4 final (E3 the same), `scan_shift.sh` |
 | Hand-off views | six views that agree | `make views` passes its check: 44 signals and 4 supplies agree in every view | E4 final (E3 the same) |
+
+## Release 1.2 (in progress)
+
+Release 1.2 is to add a **145 MHz speed grade** (core clock 6.90 ns), with
+the same function, pads, macros, outline, port budgets, modes and scan
+clock, and to sign off one database built at 6.90 ns at both grades:
+`signoff/teesta_acq.toml` (7.30 ns) and `signoff/teesta_acq_145.toml`
+(6.90 ns, with the locked limits of the grade). It is **not released**:
+no database has yet been built through routing with every fix, and
+neither grade's whole sign-off has run on one. Releases 1.0 and 1.1 stay
+buildable from their own commits.
+
+What stands on the main line, each with its commit and the run that
+measured it:
+
+| Change | Commit | Result |
+|---|---|---|
+| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades side by side; `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
+| Hand-off views for both grades (SDC and twelve Liberty models per grade, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
+| Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections; both miss 0.6 ns in scan at slow |
+| Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | scan spread 0.937 to 0.488 ns at slow on run H0's placement (estimate) |
+| Finish stage's report reads the extraction and propagated clocks | 635ec74 | prints the sign-off's +0.1680 / +0.0236 ns on run G1; the -0.63 ns came from ideal clocks and no parasitics |
+| Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route |
+| Lane multipliers retimed within their three stages (SG4) | ee1b572 | no multiplier path fails at global route; 54,559 um2 less area |
+| SRAM input hold delays at the pins, and a floorplan verdict against shared hold delays (review V10) | c7049e8 | 0 shared delay cells on run H0's tree (run G1: 102) |
+
+Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
+`runs/H1_engine_region.rst`):
+
+| Run | What | Setup, slow | Endpoints |
+|---|---|---|---|
+| G1 at 6.90 ns | release 1.1's database, sign-off extraction | -0.232 ns | 149 |
+| H0 | release 1.1's design built at 6.90 ns, global route | -0.477 ns | 69 |
+| H0b | H0 with the chain cut, global route | -0.248 ns | 33 |
+| H1n | flow of b95ea2b, global route | -0.249 ns | 14 |
+| H1a | H1n with the engine region, global route | -0.321 ns | 98 |
+
+Open for release 1.2:
+
+- Detection's grid add (design review SG1: an adder and write register
+  for each grid bank at its pin face) and its compare into `semi_value`
+  are not on the main line; the grid add is the class that still fails at
+  global route.
+- The engine region (SG4, first half): its first attempt (run H1a) made
+  the grid add worse than it made the engine better and is not in the
+  flow. Two more attempts, or the section on a missed target, remain.
+- Read registers are not placed at their SRAM pin faces (review V11); one
+  read arc of run G1 misses 6.90 ns by 0.053 ns.
+- Review findings V2 (the ECO rounds can string buffer chains), V3, V4
+  (no stage check of the test-mode spread), V5, V6, V8 and V9 are open
+  (`doc/design_review.rst`, section 6).
+- No routed database at 6.90 ns with the fixes has been judged, so the
+  grade's timing, the routed scan spread, IR drop and electromigration at
+  the grade's peak, the metal-only trial and both `--release` checks are
+  not run, and `runs/signoff.csv` holds no 145 MHz row.
 
 ## Release 1.0
 
