@@ -210,8 +210,9 @@ corner. The main latencies are listed below.
    Sine and cosine tables           folded index, table, sign and swap, each
                                     registered
    Detection power                  two squaring stages, sum, shift
-   Grid update                      read address, read data, one 32-bit
-                                    carry-select add with clamp, write
+   Grid update                      read address, read data, a 32-bit add
+                                    into each bank's own write register,
+                                    clamp and write
    Peak                             two tournament levels, then the running
                                     peak compare
    Shared divider                   one quotient bit every two cycles

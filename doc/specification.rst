@@ -370,8 +370,8 @@ lane 0 takes i = 4n and lane 1 takes i = 4n+3 in the first cycle, and lane 0
 takes 4n+1 and lane 1 takes 4n+2 in the second.
 
 Each update is a read-modify-write: the read address in cycle 0, the read
-data register in cycle 1, the 32-bit saturating add into the write register
-in cycle 2, and the write in cycle 3. A bank reads on its even cycles and
+data register in cycle 1, the 32-bit add into the bank's own write
+register in cycle 2, and the saturating clamp and the write in cycle 3. A bank reads on its even cycles and
 writes on its odd ones. A word is never read while its update is pending,
 and host and sequencer reads take idle cycles of the bank.
 
@@ -549,7 +549,8 @@ multiplier maps to about 7,000 cells and each of the eight squarers of
 detection to about 900, about 28,500 cells together. This is an estimate,
 since the chip's synthesis shares and buffers logic across module
 boundaries. Detection also holds eight 32-bit saturating adders for the
-grid update (both banks of each lane are added in parallel), the peak
+grid update (each grid bank has its own adders and write register beside
+its pins), the peak
 tournament, and the complex points that travel alongside the powers.
 
 Placement and chain stitching add 4,646 repair buffers and two lockup

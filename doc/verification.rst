@@ -79,6 +79,9 @@ does not measure. Each was seen to fail once on a bad input.
                                                                    composite spectrum always
                                                                    enabled, the product gate's test
                                                                    pin inverted (12 of 12 fail)
+   detection equal to its       ``tests/detect_equivalence.sh``    ``>`` for ``>=`` in the compare
+   release 1.1 revision, 24                                        (step 9), the clamp removed
+   steps from reset (bounded)                                      (step 6)
    ===========================  =================================  ==================================
 
 The X check simulates the RTL after elaboration by Yosys, because Icarus

@@ -216,7 +216,7 @@ module detect_accumulate (
     logic [3:0]       bank_write;
     logic [3:0][7:0]  bank_address;
     logic [3:0][63:0] bank_read_data;
-    logic [1:0][63:0] write_word;
+    logic [3:0][63:0] write_word;
 
     sram_sp_256x64 grid_bank0 (
         .clk        (clk),
@@ -234,7 +234,7 @@ module detect_accumulate (
         .enable     (bank_enable[1]),
         .write      (bank_write[1]),
         .address    (bank_address[1]),
-        .write_data (write_word[0]),
+        .write_data (write_word[1]),
         .read_data  (bank_read_data[1])
     );
 
@@ -244,7 +244,7 @@ module detect_accumulate (
         .enable     (bank_enable[2]),
         .write      (bank_write[2]),
         .address    (bank_address[2]),
-        .write_data (write_word[1]),
+        .write_data (write_word[2]),
         .read_data  (bank_read_data[2])
     );
 
@@ -254,7 +254,7 @@ module detect_accumulate (
         .enable     (bank_enable[3]),
         .write      (bank_write[3]),
         .address    (bank_address[3]),
-        .write_data (write_word[1]),
+        .write_data (write_word[3]),
         .read_data  (bank_read_data[3])
     );
 
@@ -262,81 +262,100 @@ module detect_accumulate (
     // Saturating update
     // -------------------------------------------------------------------------
 
-    // Both banks of a lane are added in parallel and the result is chosen
-    // after the add, so the bank select and its fanout stay off the carry
-    // path. The first segment of a pass writes the power alone.
-    logic [1:0] take_first;
-    logic [1:0] take_odd;
+    // Every bank adds the power of its lane to its own read data into its
+    // own write register, so the add carries no bank select and the bank's
+    // data pins are driven from beside its pin face. The first segment of a
+    // pass writes the power alone.
+    logic take_first;
 
     always_ff @(posedge detect_clk) begin
-        for (int lane = 0; lane < 2; lane++) begin
-            take_first[lane] <= square_first;
-            take_odd[lane]   <= square_delay[lane][0];
-        end
+        take_first <= square_first;
     end
 
-    // Carry select over 4-bit blocks, with the clamp from the carry out
-    function automatic logic [32:0] select_add(input logic [31:0] old_cell, input logic [31:0] addend);
-        logic [4:0] plain;
-        logic [4:0] carried;
-        logic       carry_in;
-        logic [31:0] sum;
+    // Carry select over 4-bit blocks, with the block carries from a prefix
+    // over the eight blocks. Each block's carry out for a carry in of 0 and
+    // of 1 is kept as a net, because synthesis otherwise maps the whole add
+    // to a ripple carry of about 30 gates, which misses 6.90 ns once placed.
+    function automatic logic [7:0] block_carries(input logic [7:0] block_generate, input logic [7:0] block_propagate);
+        logic [7:0] group_generate;
+        logic [7:0] group_propagate;
 
-        carry_in = 1'b0;
-        for (int block = 0; block < 8; block++) begin
-            plain    = {1'b0, old_cell[4 * block +: 4]} + {1'b0, addend[4 * block +: 4]};
-            carried  = {1'b0, old_cell[4 * block +: 4]} + {1'b0, addend[4 * block +: 4]} + 5'd1;
-            sum[4 * block +: 4] = carry_in ? carried[3:0] : plain[3:0];
-            carry_in = carry_in ? carried[4] : plain[4];
+        group_generate  = block_generate;
+        group_propagate = block_propagate;
+        for (int level = 0; level < 3; level++) begin
+            for (int block = 0; block < 8; block++) begin
+                if (block[level]) begin
+                    group_generate[block]  = group_generate[block]
+                                           | (group_propagate[block] & group_generate[((block >> level) << level) - 1]);
+                    group_propagate[block] = group_propagate[block] & group_propagate[((block >> level) << level) - 1];
+                end
+            end
         end
-        return {carry_in, sum};
+        return group_generate;
     endfunction
 
-    // Bank 2L holds the even delays of lane L and bank 2L+1 the odd ones
-    logic [1:0][1:0][32:0] even_sum;
-    logic [1:0][1:0][32:0] odd_sum;
-    logic [1:0][1:0][32:0] cell_sum;
-    logic [1:0]            carry;
+    logic [3:0][1:0][7:0][4:0] block_plain;
+    logic [3:0][1:0][7:0][4:0] block_carried;
+    (* keep *) logic [3:0][1:0][7:0] block_generate;
+    (* keep *) logic [3:0][1:0][7:0] block_propagate;
+    logic [3:0][1:0][7:0]      block_carry;
+    logic [3:0][1:0][32:0]     bank_sum;
 
-    for (genvar lane = 0; lane < 2; lane++) begin : lane_update
+    for (genvar bank = 0; bank < 4; bank++) begin : bank_adders
         for (genvar half = 0; half < 2; half++) begin : halves
-            assign even_sum[lane][half] = select_add(bank_read_data[2 * lane][32 * half +: 32], {8'd0, power[lane][half]});
-            assign odd_sum[lane][half]  = select_add(bank_read_data[2 * lane + 1][32 * half +: 32], {8'd0, power[lane][half]});
+            logic [31:0] old_cell;
+            logic [31:0] addend;
 
-            assign cell_sum[lane][half] = take_first[lane] ? {9'd0, power[lane][half]}
-                                        : take_odd[lane]   ? odd_sum[lane][half]
-                                                           : even_sum[lane][half];
+            assign old_cell = bank_read_data[bank][32 * half +: 32];
+            assign addend   = {8'd0, power[bank / 2][half]};
+
+            for (genvar block = 0; block < 8; block++) begin : blocks
+                assign block_plain[bank][half][block]   = {1'b0, old_cell[4 * block +: 4]} + {1'b0, addend[4 * block +: 4]};
+                assign block_carried[bank][half][block] = {1'b0, old_cell[4 * block +: 4]} + {1'b0, addend[4 * block +: 4]} + 5'd1;
+                assign block_generate[bank][half][block]  = block_plain[bank][half][block][4];
+                assign block_propagate[bank][half][block] = block_carried[bank][half][block][4];
+            end
+
+            assign block_carry[bank][half] = block_carries(block_generate[bank][half], block_propagate[bank][half]);
+
+            assign bank_sum[bank][half][3:0] = block_plain[bank][half][0][3:0];
+            for (genvar block = 1; block < 8; block++) begin : selects
+                assign bank_sum[bank][half][4 * block +: 4] = block_carry[bank][half][block - 1]
+                                                            ? block_carried[bank][half][block][3:0]
+                                                            : block_plain[bank][half][block][3:0];
+            end
+            assign bank_sum[bank][half][32] = block_carry[bank][half][7];
         end
-
-        assign carry[lane] = cell_sum[lane][0][32] | cell_sum[lane][1][32];
     end
 
-    logic [1:0][6:0]  write_delay;
-    logic [2:0]       write_row;
-    logic             write_final;
-    logic [1:0][31:0] write_low;
-    logic [1:0][31:0] write_high;
-    logic [1:0]       write_clamped;
+    // The carry out is registered and the clamp applied after the register,
+    // on the way to the data pins, to keep its 32-bit fanout out of the add
+    // cycle. The write register loads every cycle, since only the bank that
+    // the delay parity selects is written or compared.
+    logic [3:0][1:0][31:0] write_sum;
+    logic [3:0][1:0]       write_carry;
+    logic [1:0][6:0]       write_delay;
+    logic [2:0]            write_row;
+    logic                  write_final;
+    logic [1:0][31:0]      write_low;
+    logic [1:0][31:0]      write_high;
 
     always_ff @(posedge detect_clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_valid   <= '0;
-            write_clamped <= '0;
+            write_valid <= '0;
         end else if (clear) begin
-            write_valid   <= '0;
-            write_clamped <= '0;
+            write_valid <= '0;
         end else begin
-            write_valid   <= power_valid;
-            write_clamped <= power_valid & carry;
+            write_valid <= power_valid;
         end
     end
 
-    // The write word loads every cycle, since only valid words are written
-    // or compared
     always_ff @(posedge detect_clk) begin
-        for (int lane = 0; lane < 2; lane++) begin
-            write_word[lane][31:0]  <= cell_sum[lane][0][31:0] | {32{cell_sum[lane][0][32]}};
-            write_word[lane][63:32] <= cell_sum[lane][1][31:0] | {32{cell_sum[lane][1][32]}};
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int half = 0; half < 2; half++) begin
+                write_sum[bank][half]   <= take_first ? {8'd0, power[bank / 2][half]} : bank_sum[bank][half][31:0];
+                write_carry[bank][half] <= ~take_first & bank_sum[bank][half][32];
+            end
         end
         write_delay <= power_delay;
         write_row   <= power_row;
@@ -345,12 +364,27 @@ module detect_accumulate (
         write_high  <= power_high;
     end
 
+    for (genvar bank = 0; bank < 4; bank++) begin : bank_clamps
+        assign write_word[bank] = {write_sum[bank][1] | {32{write_carry[bank][1]}},
+                                   write_sum[bank][0] | {32{write_carry[bank][0]}}};
+    end
+
+    // Bank 2L holds the even delays of lane L and bank 2L+1 the odd ones
+    logic [1:0] write_odd;
+    logic [1:0] clamped;
+
+    for (genvar lane = 0; lane < 2; lane++) begin : lane_clamps
+        assign write_odd[lane] = write_delay[lane][0];
+        assign clamped[lane]   = write_valid[lane] & (write_odd[lane] ? |write_carry[2 * lane + 1]
+                                                                      : |write_carry[2 * lane]);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             saturated <= 1'b0;
         end else if (clear || status_clear) begin
             saturated <= 1'b0;
-        end else if (|write_clamped) begin
+        end else if (|clamped) begin
             saturated <= 1'b1;
         end
     end
@@ -494,35 +528,32 @@ module detect_accumulate (
     // -------------------------------------------------------------------------
 
     // The key {value, ~index} orders cells by value, and equal values by
-    // the lowest index 256 r + d. Candidate c is lane c / 2, high half c % 2.
-    logic [3:0]       candidate_valid;
-    logic [3:0][31:0] candidate_value;
-    logic [3:0][10:0] candidate_index;
-    logic [3:0][31:0] candidate_output;
-    logic [3:0][42:0] candidate_key;
+    // the lowest index 256 r + d. A grid word holds delay d in its low half
+    // and d+128 in its high half, so the low half wins a tie. Each bank
+    // compares the clamped halves of its own write register beside the
+    // register, from the sums and carries, so that the compare neither
+    // waits for the clamp nor shares a net with the data pins.
+    logic [3:0] low_wins;
 
-    for (genvar c = 0; c < 4; c++) begin : candidates
-        localparam int LANE = c / 2;
-        localparam logic HIGH = 1'(c % 2);
-
-        assign candidate_valid[c]  = write_valid[LANE] & write_final;
-        assign candidate_value[c]  = HIGH ? write_word[LANE][63:32] : write_word[LANE][31:0];
-        assign candidate_index[c]  = {write_row, HIGH, write_delay[LANE]};
-        assign candidate_output[c] = HIGH ? write_high[LANE] : write_low[LANE];
-        assign candidate_key[c]    = {candidate_value[c], ~candidate_index[c]};
+    for (genvar bank = 0; bank < 4; bank++) begin : bank_compares
+        assign low_wins[bank] = write_carry[bank][0]
+                              | (write_carry[bank][1] ? &write_sum[bank][0]
+                                                      : write_sum[bank][0] >= write_sum[bank][1]);
     end
 
-    // Two-level tournament, one level a cycle, to keep each compare and its
-    // 75-bit select inside one clock period. A valid candidate beats an
-    // invalid one, and keys of valid candidates are never equal.
+    // Two-level tournament, one level a cycle. The first level picks the
+    // larger half of each lane's word, and the second the larger lane. A
+    // valid candidate beats an invalid one, and keys of valid candidates
+    // are never equal.
     logic [1:0][31:0] semi_value;
     logic [1:0][10:0] semi_index;
     logic [1:0][31:0] semi_output;
     logic [1:0]       first_wins;
+    logic [1:0][63:0] lane_word;
 
-    for (genvar pair = 0; pair < 2; pair++) begin : semifinals
-        assign first_wins[pair] = ({candidate_valid[2 * pair], candidate_key[2 * pair]}
-                                   >= {candidate_valid[2 * pair + 1], candidate_key[2 * pair + 1]});
+    for (genvar lane = 0; lane < 2; lane++) begin : semifinals
+        assign first_wins[lane] = write_odd[lane] ? low_wins[2 * lane + 1] : low_wins[2 * lane];
+        assign lane_word[lane]  = write_odd[lane] ? write_word[2 * lane + 1] : write_word[2 * lane];
     end
 
     always_ff @(posedge detect_clk or negedge rst_n) begin
@@ -531,16 +562,15 @@ module detect_accumulate (
         end else if (clear) begin
             semi_valid <= '0;
         end else begin
-            semi_valid[0] <= candidate_valid[0] | candidate_valid[1];
-            semi_valid[1] <= candidate_valid[2] | candidate_valid[3];
+            semi_valid <= write_valid & {2{write_final}};
         end
     end
 
     always_ff @(posedge detect_clk) begin
-        for (int pair = 0; pair < 2; pair++) begin
-            semi_value[pair]  <= first_wins[pair] ? candidate_value[2 * pair]  : candidate_value[2 * pair + 1];
-            semi_index[pair]  <= first_wins[pair] ? candidate_index[2 * pair]  : candidate_index[2 * pair + 1];
-            semi_output[pair] <= first_wins[pair] ? candidate_output[2 * pair] : candidate_output[2 * pair + 1];
+        for (int lane = 0; lane < 2; lane++) begin
+            semi_value[lane]  <= first_wins[lane] ? lane_word[lane][31:0] : lane_word[lane][63:32];
+            semi_index[lane]  <= {write_row, ~first_wins[lane], write_delay[lane]};
+            semi_output[lane] <= first_wins[lane] ? write_low[lane] : write_high[lane];
         end
     end
 
