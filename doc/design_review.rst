@@ -516,7 +516,8 @@ every figure of runs H0 and H0b below is a flow estimate.
      - An adder and write register for each grid bank beside its pin
        face; the add stays one cycle.
      - run H0 (the add fails at -0.477 ns after repair at global route);
-       the detection change is not yet on the main line
+       commit f083375 (no failing path after repair at global route);
+       ``tests/detect_equivalence.sh``; the bench
    * - SG2
      - The clock check took the pad pin's arrival off the spread, so run
        G1's 0.244 ns is really 0.542 ns, and it judged only func at slow.

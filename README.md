@@ -141,6 +141,7 @@ measured it:
 | Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route |
 | Lane multipliers retimed within their three stages (SG4) | ee1b572 | no multiplier path fails at global route; 54,559 um2 less area |
 | SRAM input hold delays at the pins, and a floorplan verdict against shared hold delays (review V10) | c7049e8 | 0 shared delay cells on run H0's tree (run G1: 102) |
+| Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | no failing path after repair at global route (four threads, flow of ced5276); +20,532 um2; bounded proof of equality with release 1.1's detection, 24 steps |
 
 Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 `runs/H1_engine_region.rst`):
@@ -155,10 +156,8 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 
 Open for release 1.2:
 
-- Detection's grid add (design review SG1: an adder and write register
-  for each grid bank at its pin face) and its compare into `semi_value`
-  are not on the main line; the grid add is the class that still fails at
-  global route.
+- Detection's new grid add has been judged only at global route, on the
+  flow before the chain cut and with the old multiplier.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow. Two more attempts, or the section on a missed target, remain.
