@@ -701,8 +701,12 @@ foreach inst [$block getInsts] {
         lappend shared_delays [$inst getName]
     }
 }
-verdict "hold delays at SRAM inputs" [expr {[llength $shared_delays] == 0}] \
-    "$delay_cells delay cells, [llength $shared_delays] reach an SRAM input and other logic [lrange $shared_delays 0 4]"
+if {$delay_cells > 0} {
+    verdict "hold delays at SRAM inputs" [expr {[llength $shared_delays] == 0}] \
+        "$delay_cells delay cells, [llength $shared_delays] reach an SRAM input and other logic [lrange $shared_delays 0 4]"
+} else {
+    puts [format "%-4s  %-26s %s" "n/a" "hold delays at SRAM inputs" "no delay cell before the hold repair, nothing judged"]
+}
 
 # -----------------------------------------------------------------------------
 # Result
