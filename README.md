@@ -310,16 +310,15 @@ The CI test command is:
 
     make ci
 
-It runs `signoff run signoff/teesta_acq.toml --only lock,design,bench,coverage,mutants`,
-synthesis and the flow through global placement (failing on an unconstrained
-endpoint or a constraint that matches nothing), `signoff run --early` on the
-placed database, the floorplan and scan check, the scan shift simulation,
-the four-state reset check and the SRAM enable and clock gate check.
-On a clean clone of commit 6720e7d, `.ci/run` with an empty home passed
-in 27 minutes (1,617 s) with eight threads, while run G1's sign-off, its
-release check and the metal-only trial shared the machine (on e0012a7 it
-took 1,334 s). The commits after 6720e7d change only documents, run
-records and the layout picture.
+It runs `signoff run signoff/teesta_acq.toml --only lock,design,bench,coverage,mutants`
+and `signoff run signoff/teesta_acq_145.toml --only lock,design,bench` (the
+bench at 6.90 ns), synthesis and the flow through global placement at
+6.90 ns (failing on an unconstrained endpoint or a constraint that matches
+nothing), `signoff run --early` of both grades on the placed database, the
+floorplan and scan check, the scan shift simulation, the four-state reset
+check and the SRAM enable and clock gate check. On a clean clone of commit
+f083375, `.ci/run` with an empty home passed in 25 minutes (1,470 s) with
+eight threads, while a flow run of eight threads shared the machine.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
