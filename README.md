@@ -322,14 +322,16 @@ eight threads, while a flow run of eight threads shared the machine.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
-judged on the sign-off's extraction, finish, gds), runs the
-whole sign-off, builds and checks the hand-off views (`make views`: GDS,
-LEF, Liberty at three corners in both modes, netlists, SPEF, SDC), and then
-runs the own checks: scan shift through all four chains, the four-state
-reset check, `clock_check.sh` (insertion delay and spread at every corner
-and mode), `em_check.py` (electromigration at 1.25 times the peak window's
-power, from the sign-off's currents), `trunk_check.tcl` (the trunk's double
-width) and `check_floorplan.tcl`. Beside the sign-off, on one thread, it
+judged on the sign-off's extraction at 6.90 ns, finish, gds), runs the
+whole sign-off of both grades side by side (`SIGNOFF_THREADS`, seven
+threads each), builds and checks the hand-off views (`make views`: GDS,
+LEF, netlists and SPEF shared, Liberty at three corners in both modes and
+SDC for each grade), and then runs the own checks: scan shift through all
+four chains, the four-state reset check, and for each grade
+`clock_check.sh` (insertion delay and spread at every corner and mode),
+`em_check.py` (electromigration at 1.25 times that grade's peak window's
+power, from its sign-off's currents) and `check_floorplan.tcl`, then
+`trunk_check.tcl` (the trunk's double width). Beside the sign-off, on one thread, it
 runs `antenna_strict.sh`, the kit's antenna deck made stricter at run time
 so that a diode protects a net only at the levels where it joins it (bar
 220 on the cumulative metal ratio; physical design, section 8.2). It takes several hours and runs outside
