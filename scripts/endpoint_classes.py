@@ -12,8 +12,9 @@ from collections import OrderedDict
 # Classes by start and end point, first match wins
 CLASSES = [
     ("grid add", r"core\.detect\.(grid_bank\d\.read_data|bank_read_data|power)\[",
-     r"core\.detect\.(candidate_key|write_clamped|grid_bank\d\.macro)"),
-    ("detection compare", r"core\.detect\.candidate_key", r"core\.detect\.(semi_value|semi_output)"),
+     r"core\.detect\.(candidate_key|write_clamped|write_sum|write_carry|grid_bank\d\.macro)"),
+    ("detection compare", r"core\.detect\.(candidate_key|write_sum|write_carry)",
+     r"core\.detect\.(semi_value|semi_output|semi_index)"),
     ("detection squares", None, r"core\.detect\.lane_squares"),
     ("lane multipliers", r"core\.engine\.lane\d\.multiply\.", None),
     ("lane multipliers", None, r"core\.engine\.lane\d\.multiply\."),
@@ -57,7 +58,8 @@ def parse(path):
     for line in text:
         if line.startswith("Startpoint:"):
             record = {"start": line.split()[1], "end": None, "slack": None,
-                      "logic": 0.0, "buffers": 0.0, "hold": 0.0, "wire": 0.0, "nets": set(), "pins": []}
+                      "logic": 0.0, "buffers": 0.0, "hold": 0.0, "wire": 0.0, "nets": set(), "pins": [],
+                      "arrived": False}
             in_data = False
             previous_instance = None
             continue
@@ -66,11 +68,11 @@ def parse(path):
         if line.startswith("Endpoint:"):
             record["end"] = line.split()[1]
             continue
-        if "clock network delay" in line or "input external delay" in line:
-            if not record["pins"] and not in_data:
-                in_data = True
+        if line.startswith("-----") and not record["pins"] and not record["arrived"]:
+            in_data = True
             continue
         if "data arrival time" in line:
+            record["arrived"] = True
             in_data = False
             continue
         match = SLACK_LINE.match(line)
