@@ -81,6 +81,9 @@ the stage does not give.
    H0b   66e923a     global rt   -0.248      -3.05       +0.03      0         -    52% of 2,015    H0_grade145_measure
    H1a   b95ea2b+    global rt   -0.321      -20.10      +0.03      0         -    52% of 2,015    H1_engine_region
    H1n   b95ea2b     global rt   -0.249      -0.93       +0.03      0         -    52% of 2,015    H1_engine_region
+   H3    f083375     placement   -0.27       -0.38       -          -         -    49% of 2,015    H3_fixes_145
+   H3    f083375     clock tree  +0.06       0.0         +0.03      -         -    51% of 2,015    H3_fixes_145
+   H3    f083375     global rt   +0.019      0.0         +0.03      0         -    52% of 2,015    H3_fixes_145
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of

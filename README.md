@@ -153,11 +153,13 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 | H0b | H0 with the chain cut, global route | -0.248 ns | 33 |
 | H1n | flow of b95ea2b, global route | -0.249 ns | 14 |
 | H1a | H1n with the engine region, global route | -0.321 ns | 98 |
+| H3 | every fix of f083375, no region, global route | +0.019 ns | 0 (3 detoured nets) |
 
 Open for release 1.2:
 
-- Detection's new grid add has been judged only at global route, on the
-  flow before the chain cut and with the old multiplier.
+- Every fix together (run H3, `runs/H3_fixes_145.rst`) meets 6.90 ns at
+  global route on the flow's estimate; its routed and extracted figures
+  are not in yet.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow. Two more attempts, or the section on a missed target, remain.
