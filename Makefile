@@ -95,7 +95,7 @@ $(STAMPS)/cts.sha: flow/scripts/cts.tcl flow/scripts/buffer_chains.tcl flow/scri
 $(STAMPS)/route.sha: flow/scripts/route.tcl flow/scripts/buffer_chains.tcl flow/scripts/macro_hold.tcl scripts/route_detour.tcl
 	$(stamp)
 
-$(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/macro_hold.tcl flow/scripts/eco_common.tcl flow/scripts/eco_judge.py flow/scripts/fences.tcl flow/settings.tcl
+$(STAMPS)/eco.sha: flow/scripts/eco.tcl flow/scripts/macro_hold.tcl flow/scripts/buffer_chains.tcl flow/scripts/eco_common.tcl flow/scripts/eco_judge.py flow/scripts/fences.tcl flow/settings.tcl
 	$(stamp)
 
 $(STAMPS)/finish.sha: flow/scripts/finish.tcl flow/scripts/gds.py flow/scripts/density_fill.py flow/scripts/trunk_stubs.tcl

@@ -7,7 +7,7 @@
 # few microns, each driving only the next, which adds delay and no drive. In
 # each such chain the first buffer is kept and the rest are removed, so the
 # net keeps one stage of isolation.
-proc remove_buffer_chains {min_length} {
+proc find_buffer_chains {min_length} {
     set block [ord::get_db_block]
 
     # Next buffer of each repair buffer whose output drives only that one
@@ -61,6 +61,11 @@ proc remove_buffer_chains {min_length} {
         }
     }
 
+    return [list $chains $removed]
+}
+
+proc remove_buffer_chains {min_length} {
+    lassign [find_buffer_chains $min_length] chains removed
     puts "Buffer chains of $min_length or more: $chains, [llength $removed] buffers to remove"
     if {[llength $removed] == 0} {
         return 0

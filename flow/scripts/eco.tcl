@@ -277,6 +277,12 @@ sta::set_cmd_scene [sta::find_scene slow]
 # repair keeps every buffer
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 
+# Buffer removal trips the incremental router here, so chains that the
+# repair strings are only counted
+source [file dirname [info script]]/buffer_chains.tcl
+lassign [find_buffer_chains 3] eco_chains eco_chain_buffers
+puts "Buffer chains of 3 or more after the setup repair: $eco_chains, [llength $eco_chain_buffers] buffers past their first"
+
 # The hold repair leaves the nets that the scan input pads drive alone, so
 # each chain's first scan pin gets delay cells in front of it until its
 # hold is met
