@@ -568,7 +568,8 @@ every figure of runs H0 and H0b below is a flow estimate.
      - medium
      - Count the chains in each round, and treat a new chain as worse, or
        repair by sizing only in the ECO.
-     - not yet done; open
+     - each round's log counts them; the round's judge does not yet
+       treat a new chain as worse (open)
    * - V3
      - Nothing repairs slew or capacitance after a cut. On run H0 every
        chain spans at most 26 um, but a chain whose head stands at the
