@@ -13,7 +13,9 @@ per-bank add and split compare, the chain cut at the clock tree and at
 global route, the SRAM input hold delays at the pins, and the shift clock
 feed. It has no engine region (``runs/H1_engine_region.rst``) and no
 placement of read registers at the pin faces. It was started with ``make
-eco THREADS=8`` at 18:16, beside the CI check of the same commit.
+eco THREADS=8`` at 18:16, beside the CI check of the same commit. A run
+of commit c7049e8, without detection's change, had been started at 18:05
+and was stopped in placement when that change landed.
 
 1. Up to global route
 =====================

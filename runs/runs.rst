@@ -81,6 +81,8 @@ the stage does not give.
    H0b   66e923a     global rt   -0.248      -3.05       +0.03      0         -    52% of 2,015    H0_grade145_measure
    H1a   b95ea2b+    global rt   -0.321      -20.10      +0.03      0         -    52% of 2,015    H1_engine_region
    H1n   b95ea2b     global rt   -0.249      -0.93       +0.03      0         -    52% of 2,015    H1_engine_region
+   H2n   b653cbc     global rt   -0.38       -14.63      +0.03      0         -    -               H2_read_registers
+   H2    b653cbc+    global rt   -0.95       -26.78      +0.03      0         -    -               H2_read_registers
    H3    f083375     placement   -0.27       -0.38       -          -         -    49% of 2,015    H3_fixes_145
    H3    f083375     clock tree  +0.06       0.0         +0.03      -         -    51% of 2,015    H3_fixes_145
    H3    f083375     global rt   +0.019      0.0         +0.03      0         -    52% of 2,015    H3_fixes_145
@@ -89,7 +91,8 @@ the stage does not give.
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
 6.90 ns. G1@ is run G1's final database judged at 6.90 ns on the
 sign-off's extraction; H0 and H0b were built at 6.90 ns. H1a is commit
-b95ea2b with the engine region's fence files added.
+b95ea2b with the engine region's fence files added, and H2 is commit
+b653cbc with ``runs/H2_read_registers.patch``.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.

@@ -164,7 +164,10 @@ Open for release 1.2:
   the grid add worse than it made the engine better and is not in the
   flow. Two more attempts, or the section on a missed target, remain.
 - Read registers are not placed at their SRAM pin faces (review V11); one
-  read arc of run G1 misses 6.90 ns by 0.053 ns.
+  read arc of run G1 misses 6.90 ns by 0.053 ns. A first placement step
+  (run H2, `runs/H2_read_registers.rst`) cost the old grid add more than
+  it gained and is not in the flow; it is to be tried again with
+  detection's per-bank add.
 - Review findings V2 (the ECO rounds can string buffer chains), V3, V4
   (no stage check of the test-mode spread), V5, V6, V8 and V9 are open
   (`doc/design_review.rst`, section 6).
