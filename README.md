@@ -168,7 +168,11 @@ Open for release 1.2:
   (run H2, `runs/H2_read_registers.rst`) cost the old grid add more than
   it gained and is not in the flow; it is to be tried again with
   detection's per-bank add.
-- Review findings V2 (the ECO rounds can string buffer chains), V3, V4
+- In runs H2 and the detection trial, the engine register
+  `core.engine.loader.energy_im[3]` was placed inside detection's fence,
+  934 um from its driver; how the fence rules let it in is not traced.
+- Review findings V2 (the ECO rounds can string buffer chains; now
+  counted in each round's log), V3, V4
   (no stage check of the test-mode spread), V5, V6, V8 and V9 are open
   (`doc/design_review.rst`, section 6).
 - No routed database at 6.90 ns with the fixes has been judged, so the
