@@ -168,7 +168,7 @@ Open for release 1.2:
   (run H2, `runs/H2_read_registers.rst`) cost the old grid add more than
   it gained and is not in the flow; it is to be tried again with
   detection's per-bank add.
-- In runs H2 and the detection trial, the engine register
+- In run H2, its baseline and the multiplier trial, the engine register
   `core.engine.loader.energy_im[3]` was placed inside detection's fence,
   934 um from its driver; how the fence rules let it in is not traced.
 - Review findings V2 (the ECO rounds can string buffer chains; now
