@@ -61,6 +61,12 @@ multipliers no longer fail anywhere. "other" holds the scan output
 register, and the sequencer's ``neighbour`` to ``numerator``. After the
 repair no setup path fails and no repair chain was found.
 
+The retimed multiplier keeps its three stages, so the lane still takes
+five cycles and the coarse segment budget stays 7,174 cycles (the bench
+measures 7,079 at both grades). ``python3 model/check_maps.py`` was run
+again on commit f083375's model and maps and printed its five sections as
+pass with 0 violations.
+
 2. Not yet measured
 ===================
 
