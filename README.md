@@ -326,8 +326,10 @@ bench at 6.90 ns), synthesis and the flow through global placement at
 nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
 check and the SRAM enable and clock gate check. On a clean clone of commit
-f083375, `.ci/run` with an empty home passed in 25 minutes (1,470 s) with
-eight threads, while a flow run of eight threads shared the machine.
+8f53eaa, `.ci/run` with an empty home passed in 24 minutes (1,442 s) with
+eight threads, while a flow run of eight threads shared the machine (on
+f083375: 1,470 s). The commits after 8f53eaa change only documents and
+run records.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
