@@ -67,7 +67,45 @@ measures 7,079 at both grades). ``python3 model/check_maps.py`` was run
 again on commit f083375's model and maps and printed its five sections as
 pass with 0 violations.
 
-2. Not yet measured
+2. Routed, on the sign-off's extraction
+=======================================
+
+Detailed routing ended with 0 router and 0 antenna violations and
+3,915,184 um of wire. The first ECO round's extraction of the routed
+database (``signoff run signoff/teesta_acq_145.toml --only
+parasitics,slack,electrical``) gives, at 6.90 ns:
+
+.. table:: Run H3's routed database before the ECO, against run G1's at 7.30 ns
+
+   ================================  ===========================  ===========================
+   Figure                            H3 at 6.90 ns                G1 at 7.30 ns
+   ================================  ===========================  ===========================
+   setup, func, slow                 -0.094 ns, 3 endpoints       -0.242 ns
+   setup, func, typical / fast       +2.685 / +3.194 ns           -
+   hold, func, fast                  -0.0115 ns, 1 endpoint       -0.043 ns
+   hold, scan, slow                  -1.935 ns, 4 endpoints       -
+   setup, scan, slow                 +0.193 ns                    -
+   slew, func, slow                  17 pins over                 -
+   capacitance, func, slow           3 pins over                  -
+   ================================  ===========================  ===========================
+
+* Setup: ``write_sum[9]`` to ``semi_output[26]``, detection's split
+  compare, the only class left.
+* Func hold: ``write_sum[254]`` to ``grid_bank3`` ``A_DIN[62]``.
+* Scan hold: ``scan_in[3]`` to its chain's first scan input, which the ECO
+  rounds mend with delay cells, as on run G1.
+* Scan setup: the bounds of ``spi_miso`` (+0.193 ns) and ``rst_n``
+  (+0.218 ns), which follow the core period.
+* Slew: 17 SRAM inputs, worst ``spectrum_reference`` ``A_ADDR[2]`` at
+  1.485 ns (0.595 ns allowed). The hold delay cells put at SRAM pins at
+  global route started on the macro's outline. The legalization moved
+  them, as cells over a macro, to the column's centre line, 790 um from
+  their pins. Commit aa13235 starts them 6 um outside the macro instead.
+  Run H3 itself still has the old placement.
+* Capacitance: three ``capture_buffer0`` read registers at up to
+  324.4 fF (300 allowed), the long read nets of finding V11.
+
+3. Not yet measured
 ===================
 
 The detailed route, the ECO rounds on the sign-off's extraction at
