@@ -86,6 +86,7 @@ the stage does not give.
    H3    f083375     placement   -0.27       -0.38       -          -         -    49% of 2,015    H3_fixes_145
    H3    f083375     clock tree  +0.06       0.0         +0.03      -         -    51% of 2,015    H3_fixes_145
    H3    f083375     global rt   +0.019      0.0         +0.03      0         -    52% of 2,015    H3_fixes_145
+   H3    f083375     detail rt   -0.094      -0.14       -0.0115    -         0    -               H3_fixes_145
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of

@@ -154,12 +154,14 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 | H1n | flow of b95ea2b, global route | -0.249 ns | 14 |
 | H1a | H1n with the engine region, global route | -0.321 ns | 98 |
 | H3 | every fix of f083375, no region, global route | +0.019 ns | 0 (3 detoured nets) |
+| H3 | the same, routed, sign-off extraction, before the ECO | -0.094 ns (hold -0.0115 ns; 17 slew pins, since fixed in the flow) | 3 |
 
 Open for release 1.2:
 
 - Every fix together (run H3, `runs/H3_fixes_145.rst`) meets 6.90 ns at
-  global route on the flow's estimate; its routed and extracted figures
-  are not in yet.
+  global route on the flow's estimate, and its routed database reads
+  -0.094 ns on 3 endpoints before the ECO. Its ECO rounds had not been
+  judged when this was written.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow. Two more attempts, or the section on a missed target, remain.
