@@ -101,7 +101,11 @@ parasitics,slack,electrical``) gives, at 6.90 ns:
   global route started on the macro's outline. The legalization moved
   them, as cells over a macro, to the column's centre line, 790 um from
   their pins. Commit aa13235 starts them 6 um outside the macro instead.
-  Run H3 itself still has the old placement.
+  Run H3 itself still has the old placement: on its tree stage database
+  125 of 266 such cells stand more than 100 um from their load (worst
+  1,030 um). The tree stage of commit aa13235, run on run H3's resize
+  database with four threads, put 263 cells at 241 pins, none more than
+  19.1 um from its load, with setup +0.07 and hold +0.03 ns.
 * Capacitance: three ``capture_buffer0`` read registers at up to
   324.4 fF (300 allowed), the long read nets of finding V11.
 
