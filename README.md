@@ -330,8 +330,9 @@ floorplan and scan check, the scan shift simulation, the four-state reset
 check and the SRAM enable and clock gate check. On a clean clone of commit
 8f53eaa, `.ci/run` with an empty home passed in 24 minutes (1,442 s) with
 eight threads, while a flow run of eight threads shared the machine (on
-f083375: 1,470 s). The commits after 8f53eaa change only documents and
-run records.
+f083375: 1,470 s). The commits after 8f53eaa change documents, run
+records and `flow/scripts/macro_hold.tcl`, which runs only from the clock
+tree stage on, after the point where CI stops.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
