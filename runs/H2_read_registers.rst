@@ -54,9 +54,13 @@ On this flow no read arc fails, and the move costs the grid add: the
 timing-driven placer had pulled the west grid banks' registers toward the
 adder in the column, and the step put them back. The worst path of the
 trial, ``core.engine.loader.energy_im[3]`` to ``partial_im_high[14]``,
-is not the step's: that engine register stands inside detection's fence
-in both runs, 934 um from its driver, and only the repair's course
-differs. It is listed as a weakness of the fence rules.
+is not the step's: that path's endpoint stands inside detection's fence
+in both runs, far from its driver, and only the repair's course differs.
+It is listed as a weakness of the fence rules.
+
+Traced later on the baseline's databases with
+``scripts/fence_members.tcl``, which lists every member of a fence's group
+whose name carries another unit (section 4).
 
 3. Decision
 ===========
@@ -67,3 +71,39 @@ H3 with that change meets 6.90 ns at global route without the step. The
 step is to be tried again on that flow, where the grid registers already
 stand about 54 um from their pins (30 over 60 um, worst 509 um, on the
 detection trial's database).
+
+4. The engine register in detection's fence
+===========================================
+
+The register in the fence is the path's endpoint,
+``core.engine.loader.partial_im_high[14]``, and it is a member of
+detection's group ``detect_cells``. On the baseline's placed database
+it stands at (1072.32, 1814.40) um, on the fence's bottom row, while its
+driver ``core.engine.loader.energy_im[3]`` stands at (1103.04, 767.34) um,
+about 1,080 um away (Manhattan). The same holds on that run's global-route
+database.
+
+The cause is in ``flow/scripts/fences.tcl``. The fence's region is
+``INCLUSIVE``: it holds its members in, and does not keep other cells out.
+Global placement put the register on the fence's bottom edge, and
+``join_fences``, which is meant for the buffers that repair and the clock
+tree add, joins any cell without a group that stands inside a fence,
+whatever unit its name gives. From then on the legalizer keeps it in
+detection's rows. The same probe found such members on other databases:
+
+.. table:: Cells of other units in detection's group
+
+   ==========================================  ==========================================================
+   Database                                    Members named for another unit
+   ==========================================  ==========================================================
+   baseline of this trial, placed and global   ``core.clocks.spi_clock_mux.mux_cell``,
+   route                                       ``core.engine.loader.partial_im_high[14]``
+   run G1, final (release 1.1)                 ``core.clocks.spi_clock_mux.mux_cell``,
+                                               ``core.sequencer.shared_divider.quotient[8]``
+   run H3, global route and routed             none
+   ==========================================  ==========================================================
+
+Each stands at y = 1814.40 um, the fence's bottom edge. No target of
+release 1.1 fails on them. The rule is not changed on the main line
+before release 1.2's run, whose database is probed the same way; a fix
+would let ``join_fences`` take only cells that carry no unit's name.

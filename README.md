@@ -170,9 +170,16 @@ Open for release 1.2:
   (run H2, `runs/H2_read_registers.rst`) cost the old grid add more than
   it gained and is not in the flow; it is to be tried again with
   detection's per-bank add.
-- In run H2, its baseline and the multiplier trial, the engine register
-  `core.engine.loader.energy_im[3]` was placed inside detection's fence,
-  934 um from its driver; how the fence rules let it in is not traced.
+- Cells of other units can join detection's fence. Traced with
+  `scripts/fence_members.tcl` (`runs/H2_read_registers.rst`, section 4):
+  the fence's region is inclusive, global placement can put a cell of
+  another unit on its bottom row, and `join_fences` in
+  `flow/scripts/fences.tcl`, meant for repair and tree buffers, joins any
+  cell without a group that stands in a fence. Seen on run H2's baseline
+  (`core.engine.loader.partial_im_high[14]`, about 1,080 um from its
+  driver, and the SPI clock mux) and on run G1's final database (the SPI
+  clock mux and `core.sequencer.shared_divider.quotient[8]`); none on run
+  H3. The rule is unchanged.
 - Review findings V2 (the ECO rounds can string buffer chains; now
   counted in each round's log), V3, V4
   (no stage check of the test-mode spread), V5, V6, V8 and V9 are open
