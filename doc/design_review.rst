@@ -600,8 +600,13 @@ every figure of runs H0 and H0b below is a flow estimate.
        extraction with the same clock net names would be read.
      - low
      - Fail on missing objects when the SPEF is read, or compare design
-       name and net count.
-     - open
+       name and net count. Done: the check fails unless the SPEF names the
+       block, is not older than the database, and holds exactly the
+       database's routed signal and clock nets.
+     - ``clock_check.tcl``: passes on run G1's database with its own
+       extraction (72,822 of 72,822 nets; the figures are unchanged) and
+       fails with run H3's routed extraction on the same database (30,919
+       routed nets without parasitics)
    * - V7
      - The region trial's detection and product misses run through chains
        of 32 repair buffers (4.17 and 3.89 ns), and it ran on the old

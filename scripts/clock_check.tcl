@@ -66,11 +66,62 @@ if {![file readable $::env(DATABASE)]} {
 }
 read_db $::env(DATABASE)
 
-# Names in the SPEF are split at its own hierarchy divider
 set spef $::env(SPEF)
 if {![file readable $spef]} {
     fail "no parasitics at $spef"
 }
+
+# The SPEF must be an extraction of this database (design review V6): its
+# design name is the block's, it is not older than the database, and its
+# nets are exactly the database's routed signal and clock nets
+set design [lindex [exec grep -m1 {^\*DESIGN } $spef] 1]
+if {[string trim $design \"] ne [[ord::get_db_block] getName]} {
+    fail "$spef is an extraction of $design, not of [[ord::get_db_block] getName]"
+}
+if {[file mtime $spef] < [file mtime $::env(DATABASE)]} {
+    fail "$spef is older than $::env(DATABASE)"
+}
+set name_map  [dict create]
+set spef_nets [dict create]
+set pattern {^\*(D_NET|[0-9]+ )}
+set source [open [list | grep -E $pattern $spef]]
+while {[gets $source line] >= 0} {
+    set fields [split $line]
+    if {[lindex $fields 0] eq "*D_NET"} {
+        set key [lindex $fields 1]
+        if {[dict exists $name_map $key]} {
+            set key [dict get $name_map $key]
+        }
+        dict set spef_nets [string map {\\ {}} $key] 1
+    } else {
+        dict set name_map [lindex $fields 0] [lindex $fields 1]
+    }
+}
+if {[catch {close $source} message]} {
+    fail "cannot list the nets of $spef: $message"
+}
+set unextracted {}
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    incr routed
+    set name [string map {\\ {}} [$net getName]]
+    if {[dict exists $spef_nets $name]} {
+        dict unset spef_nets $name
+    } else {
+        lappend unextracted $name
+    }
+}
+if {[llength $unextracted] > 0 || [dict size $spef_nets] > 0} {
+    fail "$spef does not match the database: [llength $unextracted] of $routed routed nets have no parasitics\
+        (first [lrange $unextracted 0 2]), [dict size $spef_nets] extracted nets are not routed\
+        (first [lrange [dict keys $spef_nets] 0 2])"
+}
+puts "Parasitics of all $routed routed nets, and of no other net, in $spef"
+
+# Names in the SPEF are split at its own hierarchy divider
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
 if {$divider eq ""} {
     fail "no divider in $spef"
