@@ -22,17 +22,173 @@ cells by unit.
 
 ## Status
 
-The design is **not signed off**. Release 1.2, a 145 MHz grade signed off
-with the 137 MHz grade on one database, is in progress (section below)
-and not released. The whole sign-off of run G1's final
-database, the base of **release 1.1** (a clean-clone `make signoff` of
-commit 00dac68, with spare cells and four ECO rounds), ends in SIGNOFF
+The current release is **release 1.1** (137 MHz, 7.30 ns). **Release 1.2**,
+a 145 MHz grade (6.90 ns) signed off with the 137 MHz grade on one
+database built at 6.90 ns, is in progress and not released (section
+"Release 1.2"). Both releases so far end their whole sign-off in SIGNOFF
 OPEN with only the mutant bars and the `tool:` row of `routing:top_layer`
-open under `tb/pending`, as run E4's did for **release 1.0**. Only SIGNOFF
-PASS is signed off. Both releases are made with those two rows open (see
-their sections below). The rest of this section and the table of targets
-give release 1.0's runs and figures; the section on release 1.1 gives its
-figures beside them.
+open under `tb/pending`. Only SIGNOFF PASS is signed off.
+
+## Release 1.2 (in progress)
+
+Release 1.2 is to add a **145 MHz speed grade** (core clock 6.90 ns), with
+the same function, pads, macros, outline, port budgets, modes and scan
+clock, and to sign off one database built at 6.90 ns at both grades:
+`signoff/teesta_acq.toml` (7.30 ns) and `signoff/teesta_acq_145.toml`
+(6.90 ns, with the locked limits of the grade). It is **not released**:
+no database has yet been built through routing with every fix, and
+neither grade's whole sign-off has run on one. Releases 1.0 and 1.1 stay
+buildable from their own commits.
+
+What stands on the main line, each with its commit and the run that
+measured it:
+
+| Change | Commit | Result |
+|---|---|---|
+| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades side by side; `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
+| Hand-off views for both grades (SDC and twelve Liberty models per grade, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
+| Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections; both miss 0.6 ns in scan at slow |
+| Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | scan spread 0.937 to 0.488 ns at slow on run H0's placement (estimate) |
+| Finish stage's report reads the extraction and propagated clocks | 635ec74 | prints the sign-off's +0.1680 / +0.0236 ns on run G1; the -0.63 ns came from ideal clocks and no parasitics |
+| Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route |
+| Lane multipliers retimed within their three stages (SG4) | ee1b572 | no multiplier path fails at global route; 54,559 um2 less area |
+| SRAM input hold delays at the pins, and a floorplan verdict against shared hold delays (review V10) | c7049e8 | 0 shared delay cells on run H0's tree (run G1: 102) |
+| Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | no failing path after repair at global route (four threads, flow of ced5276); +20,532 um2; bounded proof of equality with release 1.1's detection, 24 steps |
+
+Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
+`runs/H1_engine_region.rst`):
+
+| Run | What | Setup, slow | Endpoints |
+|---|---|---|---|
+| G1 at 6.90 ns | release 1.1's database, sign-off extraction | -0.232 ns | 149 |
+| H0 | release 1.1's design built at 6.90 ns, global route | -0.477 ns | 69 |
+| H0b | H0 with the chain cut, global route | -0.248 ns | 33 |
+| H1n | flow of b95ea2b, global route | -0.249 ns | 14 |
+| H1a | H1n with the engine region, global route | -0.321 ns | 98 |
+| H3 | every fix of f083375, no region, global route | +0.019 ns | 0 (3 detoured nets) |
+| H3 | the same, routed, sign-off extraction, before the ECO | -0.094 ns (hold -0.0115 ns; 17 slew pins, since fixed in the flow) | 3 |
+
+Open for release 1.2:
+
+- Every fix together (run H3, `runs/H3_fixes_145.rst`) meets 6.90 ns at
+  global route on the flow's estimate, and its routed database reads
+  -0.094 ns on 3 endpoints before the ECO. Its ECO rounds had not been
+  judged when this was written.
+- The engine region (SG4, first half): its first attempt (run H1a) made
+  the grid add worse than it made the engine better and is not in the
+  flow. Two more attempts, or the section on a missed target, remain.
+- Read registers are not placed at their SRAM pin faces (review V11); one
+  read arc of run G1 misses 6.90 ns by 0.053 ns. A first placement step
+  (run H2, `runs/H2_read_registers.rst`) cost the old grid add more than
+  it gained and is not in the flow; it is to be tried again with
+  detection's per-bank add.
+- Cells of other units can join detection's fence. Traced with
+  `scripts/fence_members.tcl` (`runs/H2_read_registers.rst`, section 4):
+  the fence's region is inclusive, global placement can put a cell of
+  another unit on its bottom row, and `join_fences` in
+  `flow/scripts/fences.tcl`, meant for repair and tree buffers, joins any
+  cell without a group that stands in a fence. Seen on run H2's baseline
+  (`core.engine.loader.partial_im_high[14]`, about 1,080 um from its
+  driver, and the SPI clock mux) and on run G1's final database (the SPI
+  clock mux and `core.sequencer.shared_divider.quotient[8]`); none on run
+  H3. The rule is unchanged.
+- Review findings V2 (the ECO rounds can string buffer chains; now
+  counted in each round's log), V3, V4
+  (no stage check of the test-mode spread), V5, V6, V8 and V9 are open
+  (`doc/design_review.rst`, section 6).
+- No routed database at 6.90 ns with the fixes has been judged, so the
+  grade's timing, the routed scan spread, IR drop and electromigration at
+  the grade's peak, the metal-only trial and both `--release` checks are
+  not run, and `runs/signoff.csv` holds no 145 MHz row.
+
+## Release 1.1
+
+Release 1.1 adds spare cells in the base layers and a scripted metal-only
+ECO stage to release 1.0. The outline, pads, macros, RTL and every target
+stay as they are. Release 1.1 is the design of run G1, which built the
+chip from synthesis in a clean clone of commit 00dac68
+(`runs/G1_release11.rst`). The commits after 00dac68 change no design
+input: they add the strict antenna check (`scripts/antenna_strict.sh`,
+also run by `make signoff`), documents and run records.
+
+| Item | Release 1.1 |
+|---|---|
+| Release commit | a7defe5 ("Metal-only trial on run G1's database: ..."). Against 00dac68 it changes no RTL, testbench, model, constraint, flow script or sign-off configuration: only the README, `doc/physical.rst`, `runs/`, the strict antenna check (`scripts/antenna_strict.*`) and the two Makefile lines that run it |
+| Design inputs | commit 00dac68 |
+| Figures | run G1 (clean clone of 00dac68), `runs/signoff.csv` |
+| Verdict | **SIGNOFF OPEN**: 26 checks passed; open only the two rows of `tb/pending`, as in release 1.0; `record` is not applicable to the run that writes the record, and `lock` in a clone |
+| `signoff run --release` | **SIGNOFF FAIL** on exactly those two rows: 28 passed, `lock` and `record` among them, DRC and LVS too (run G1's database, commit 087b7ad, 50 minutes with six threads). A first run, made before `runs/signoff.csv` held run G1's figures, also failed `record` (`runs/G1_release11.rst`, section 8) |
+| Rebuild | `HOME=$(mktemp -d) make signoff THREADS=8 RECORD=--record` in a fresh clone: 5 hours 9 minutes (run G1) |
+
+| Change | Commit | Result on run G1 |
+|---|---|---|
+| Spare cells: 108 clusters of 12 cells (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, `buf_4`, the design's reset flop, three ties), 1,296 cells, 17,440 um2 (physical design, section 5.3) | 3a2f9b7 | 108 clusters drawn on the final database; `check_floorplan.tcl` passes every spare verdict (108 full clusters, 1,296 cells, every input tied, every output open, none over a macro, 19 in detection's fence, farthest row site 149.1 um from a full cluster and control-unit cell 97.2 um, 108 spare flops off the chains), utilization 52.3% |
+| ECO rounds judged on the sign-off's extraction (`eco_judge.py`); the estimate is only printed | 3a2f9b7 | all four rounds kept, each no worse than the one before on the extraction |
+| The rule that moves an unfenced cell over a macro to the column limited to the stages up to routing | 3a2f9b7 | the ECO logs of all four rounds show 0 cells moved to the column |
+| Third ECO round | 894e68b | setup +0.148 to +0.170 ns |
+| Fourth ECO round: a delay cell in front of each hold endpoint that still fails on the extraction | 6d4fc8d | one delay cell; fast hold -0.0070 to +0.0229 ns (func) and +0.0237 ns (scan) |
+| Metal-only ECO stage, `make eco_metal`, with the trial patch `eco/irq_overrun.patch` and `signoff/teesta_acq_eco.toml` | 894e68b, 6d4fc8d, 483def9 | trial on run G1's final database (`runs/G1_eco_metal_trial.rst`): the same three spares of cluster 053 and the same 10 nets as on run F2; every other net, cell and special wire unchanged; `frozen` (base layers, pins, outline), `equiv`, `rtl`, `slack` (39 of 39), `electrical`, `antenna` and `lvs` pass, `routing` fails only on its `tool:` row; the trial's DRC on this database had not ended when this section was written (the same change's GDS on run F2's database passed DRC). A first sign-off run of the trial was killed by the machine's out-of-memory killer |
+| Strict antenna deck as an own check | 82fc624 | run by hand on run G1's GDS: 2 nets into detection's grid SRAMs at 210.0 and 214.5, under the bar of 220 (the kit's deck, which the sign-off runs, passes) |
+
+| Figure | Release 1.0 (run E5) | Release 1.1 (run G1) |
+|---|---|---|
+| Setup, func, slow | +0.0016 ns | +0.168 ns (`core.detect.candidate_key[12]` to `semi_value[0]`) |
+| Scan, slow: setup; recovery of the reset in test mode | +4.13 ns; +0.85 ns | +4.18 ns; +0.97 ns |
+| Hold, fast, func and scan | +0.0075 and +0.020 ns | +0.0236 and +0.0239 ns |
+| Cell area | 1.1034 mm2 | 1.1211 mm2 (77,331 placed cells) |
+| Utilization (sign-off) | 51.9% | 52.3% |
+| Wire length | 3.785 m | 3.799 m |
+| Peak power | 183.5 mW | 183.5 mW |
+| Static IR drop | VDD 1.15%, VSS 0.89% | VDD 1.149%, VSS 0.891% |
+| Insertion delay and spread at slow, restated with the corrected check (commit 5c948f1) | func 2.713 and 0.505 ns; scan 3.147 and **0.940 ns** | func 2.703 and 0.542 ns (0.383 typical, 0.285 fast); scan 3.084 and **0.923 ns** (0.581 typical, 0.388 fast). First given as 0.244 ns in func and 0.626 ns in scan, which was understated: the check also took the pad pin's arrival off the spread |
+| Electromigration (share of half the limit) | 57.7% | 58.5% on a Metal1 rail (VSS) |
+| DRC, LVS | pass | pass |
+
+Runs F1 and F2 (`runs/F_spare_cells.rst`) built the same base without the
+fourth round; run G1's routed database and its third round's database
+equal theirs byte for byte. The metal-only trial was first made on run
+F2's final database (`runs/F_eco_metal_trial.rst`), where DRC and LVS of
+its GDS also passed.
+
+## Release 1.0
+
+Release 1.0 is the design of run E5. Its design inputs (RTL, testbench,
+model, constraints, flow scripts and sign-off configuration) are those of
+commit 6f2936c, from which run E5 rebuilt the chip in a clean clone; the
+commits after it changed only documents, run records, the drawing script
+and its picture, and `scripts/compare_reports.py`. The figures of release
+1.0 are run E5's, which equal run E4's figure for figure.
+
+| Item | Release 1.0 |
+|---|---|
+| Release commit | 533c488 ("Release 1.0: ..."); no design input differs from 965ff87 or from 6f2936c |
+| Design inputs | commit 6f2936c |
+| Figures | run E5 (clean clone of 6f2936c), equal to run E4 (`runs/signoff.csv` as of commit 533c488; it now holds run G1's) |
+| Verdict | **SIGNOFF OPEN**: 27 checks passed; open only the two rows of `tb/pending` |
+| `signoff run --release` | **SIGNOFF FAIL** on exactly those two rows (28 passed; run E4's database) |
+| Rebuild | `HOME=$(mktemp -d) make signoff THREADS=8` in a fresh clone: 5 hours 3 minutes (run E5) |
+
+Only SIGNOFF PASS is signed off, so release 1.0 is released with two open
+items, and `signoff run signoff/teesta_acq.toml --release` on its final
+database gives SIGNOFF FAIL on exactly these two:
+
+| Pending row | Best figure | What limits it |
+|---|---|---|
+| `teesta_acq:mutants` | 25 of 30 (83%) and 13 of 20 control (65%) caught; bars 85% and 70% | Three recorded attempts (`runs/mutants.rst`). The survivors that change memory enables and the product's clock gate are caught only by the own enable check, which reaches inside the design, and the other nine leave every output unchanged by the arguments in `tb/pending`. The sign-off's equivalence proofs of the twelve stop at their fixed 20-second CPU limit without a verdict. |
+| `teesta_acq:routing` (`tool:`) | 0 of 72,492 routed nets above Metal5 (`check_floorplan.tcl`, runs E3 and E4) | The sign-off's `top_layer` item counts the bond pads' own TopMetal2 pins as signal nets above Metal5 (44 nets; tried again with signoff 1.6d). The other five routing items pass. |
+
+The `--release` run (`signoff run signoff/teesta_acq.toml --release -j 5`
+on run E4's final database, commit 2c22fa3) passed 28 checks, failed
+mutants and routing, and found frozen, rebuilt, levels and faults not
+applicable. Its figures equal run E4's sign-off (`scripts/compare_reports.py`;
+only the bench's run time differs). Records: `runs/E5_release_clone.rst`
+(the rebuild, its figures and the worst timing paths) and
+`runs/E3_detour_eco.rst` (runs E3 and E4).
+
+### Runs and figures of release 1.0
+
+This part gives release 1.0's runs and its table of targets; the
+section "Release 1.1" gives that release's figures beside them.
 
 Run E3 is run E2's routed database (the
 whole flow from synthesis on the locked outline, 2,015 um core and 2,755 um
@@ -116,162 +272,6 @@ figures agree.
 | Trunk at double width | every segment | passes: 7 pin-access stubs widened to 0.40 um by the finish stage, none left narrow | E3 final, `trunk_check.tcl` |
 | Scan shift | four chains | passes, 3,438 shift cycles at 25 MHz on the final netlist | E4 final (E3 the same), `scan_shift.sh` |
 | Hand-off views | six views that agree | `make views` passes its check: 44 signals and 4 supplies agree in every view | E4 final (E3 the same) |
-
-## Release 1.2 (in progress)
-
-Release 1.2 is to add a **145 MHz speed grade** (core clock 6.90 ns), with
-the same function, pads, macros, outline, port budgets, modes and scan
-clock, and to sign off one database built at 6.90 ns at both grades:
-`signoff/teesta_acq.toml` (7.30 ns) and `signoff/teesta_acq_145.toml`
-(6.90 ns, with the locked limits of the grade). It is **not released**:
-no database has yet been built through routing with every fix, and
-neither grade's whole sign-off has run on one. Releases 1.0 and 1.1 stay
-buildable from their own commits.
-
-What stands on the main line, each with its commit and the run that
-measured it:
-
-| Change | Commit | Result |
-|---|---|---|
-| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades side by side; `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
-| Hand-off views for both grades (SDC and twelve Liberty models per grade, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
-| Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections; both miss 0.6 ns in scan at slow |
-| Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | scan spread 0.937 to 0.488 ns at slow on run H0's placement (estimate) |
-| Finish stage's report reads the extraction and propagated clocks | 635ec74 | prints the sign-off's +0.1680 / +0.0236 ns on run G1; the -0.63 ns came from ideal clocks and no parasitics |
-| Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route |
-| Lane multipliers retimed within their three stages (SG4) | ee1b572 | no multiplier path fails at global route; 54,559 um2 less area |
-| SRAM input hold delays at the pins, and a floorplan verdict against shared hold delays (review V10) | c7049e8 | 0 shared delay cells on run H0's tree (run G1: 102) |
-| Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | no failing path after repair at global route (four threads, flow of ced5276); +20,532 um2; bounded proof of equality with release 1.1's detection, 24 steps |
-
-Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
-`runs/H1_engine_region.rst`):
-
-| Run | What | Setup, slow | Endpoints |
-|---|---|---|---|
-| G1 at 6.90 ns | release 1.1's database, sign-off extraction | -0.232 ns | 149 |
-| H0 | release 1.1's design built at 6.90 ns, global route | -0.477 ns | 69 |
-| H0b | H0 with the chain cut, global route | -0.248 ns | 33 |
-| H1n | flow of b95ea2b, global route | -0.249 ns | 14 |
-| H1a | H1n with the engine region, global route | -0.321 ns | 98 |
-| H3 | every fix of f083375, no region, global route | +0.019 ns | 0 (3 detoured nets) |
-| H3 | the same, routed, sign-off extraction, before the ECO | -0.094 ns (hold -0.0115 ns; 17 slew pins, since fixed in the flow) | 3 |
-
-Open for release 1.2:
-
-- Every fix together (run H3, `runs/H3_fixes_145.rst`) meets 6.90 ns at
-  global route on the flow's estimate, and its routed database reads
-  -0.094 ns on 3 endpoints before the ECO. Its ECO rounds had not been
-  judged when this was written.
-- The engine region (SG4, first half): its first attempt (run H1a) made
-  the grid add worse than it made the engine better and is not in the
-  flow. Two more attempts, or the section on a missed target, remain.
-- Read registers are not placed at their SRAM pin faces (review V11); one
-  read arc of run G1 misses 6.90 ns by 0.053 ns. A first placement step
-  (run H2, `runs/H2_read_registers.rst`) cost the old grid add more than
-  it gained and is not in the flow; it is to be tried again with
-  detection's per-bank add.
-- Cells of other units can join detection's fence. Traced with
-  `scripts/fence_members.tcl` (`runs/H2_read_registers.rst`, section 4):
-  the fence's region is inclusive, global placement can put a cell of
-  another unit on its bottom row, and `join_fences` in
-  `flow/scripts/fences.tcl`, meant for repair and tree buffers, joins any
-  cell without a group that stands in a fence. Seen on run H2's baseline
-  (`core.engine.loader.partial_im_high[14]`, about 1,080 um from its
-  driver, and the SPI clock mux) and on run G1's final database (the SPI
-  clock mux and `core.sequencer.shared_divider.quotient[8]`); none on run
-  H3. The rule is unchanged.
-- Review findings V2 (the ECO rounds can string buffer chains; now
-  counted in each round's log), V3, V4
-  (no stage check of the test-mode spread), V5, V6, V8 and V9 are open
-  (`doc/design_review.rst`, section 6).
-- No routed database at 6.90 ns with the fixes has been judged, so the
-  grade's timing, the routed scan spread, IR drop and electromigration at
-  the grade's peak, the metal-only trial and both `--release` checks are
-  not run, and `runs/signoff.csv` holds no 145 MHz row.
-
-## Release 1.0
-
-Release 1.0 is the design of run E5. Its design inputs (RTL, testbench,
-model, constraints, flow scripts and sign-off configuration) are those of
-commit 6f2936c, from which run E5 rebuilt the chip in a clean clone; the
-commits after it changed only documents, run records, the drawing script
-and its picture, and `scripts/compare_reports.py`. The figures of release
-1.0 are run E5's, which equal run E4's figure for figure.
-
-| Item | Release 1.0 |
-|---|---|
-| Release commit | 533c488 ("Release 1.0: ..."); no design input differs from 965ff87 or from 6f2936c |
-| Design inputs | commit 6f2936c |
-| Figures | run E5 (clean clone of 6f2936c), equal to run E4 (`runs/signoff.csv` as of commit 533c488; it now holds run G1's) |
-| Verdict | **SIGNOFF OPEN**: 27 checks passed; open only the two rows of `tb/pending` |
-| `signoff run --release` | **SIGNOFF FAIL** on exactly those two rows (28 passed; run E4's database) |
-| Rebuild | `HOME=$(mktemp -d) make signoff THREADS=8` in a fresh clone: 5 hours 3 minutes (run E5) |
-
-Only SIGNOFF PASS is signed off, so release 1.0 is released with two open
-items, and `signoff run signoff/teesta_acq.toml --release` on its final
-database gives SIGNOFF FAIL on exactly these two:
-
-| Pending row | Best figure | What limits it |
-|---|---|---|
-| `teesta_acq:mutants` | 25 of 30 (83%) and 13 of 20 control (65%) caught; bars 85% and 70% | Three recorded attempts (`runs/mutants.rst`). The survivors that change memory enables and the product's clock gate are caught only by the own enable check, which reaches inside the design, and the other nine leave every output unchanged by the arguments in `tb/pending`. The sign-off's equivalence proofs of the twelve stop at their fixed 20-second CPU limit without a verdict. |
-| `teesta_acq:routing` (`tool:`) | 0 of 72,492 routed nets above Metal5 (`check_floorplan.tcl`, runs E3 and E4) | The sign-off's `top_layer` item counts the bond pads' own TopMetal2 pins as signal nets above Metal5 (44 nets; tried again with signoff 1.6d). The other five routing items pass. |
-
-The `--release` run (`signoff run signoff/teesta_acq.toml --release -j 5`
-on run E4's final database, commit 2c22fa3) passed 28 checks, failed
-mutants and routing, and found frozen, rebuilt, levels and faults not
-applicable. Its figures equal run E4's sign-off (`scripts/compare_reports.py`;
-only the bench's run time differs). Records: `runs/E5_release_clone.rst`
-(the rebuild, its figures and the worst timing paths) and
-`runs/E3_detour_eco.rst` (runs E3 and E4).
-
-## Release 1.1
-
-Release 1.1 adds spare cells in the base layers and a scripted metal-only
-ECO stage to release 1.0. The outline, pads, macros, RTL and every target
-stay as they are. Release 1.1 is the design of run G1, which built the
-chip from synthesis in a clean clone of commit 00dac68
-(`runs/G1_release11.rst`). The commits after 00dac68 change no design
-input: they add the strict antenna check (`scripts/antenna_strict.sh`,
-also run by `make signoff`), documents and run records.
-
-| Item | Release 1.1 |
-|---|---|
-| Release commit | a7defe5 ("Metal-only trial on run G1's database: ..."). Against 00dac68 it changes no RTL, testbench, model, constraint, flow script or sign-off configuration: only the README, `doc/physical.rst`, `runs/`, the strict antenna check (`scripts/antenna_strict.*`) and the two Makefile lines that run it |
-| Design inputs | commit 00dac68 |
-| Figures | run G1 (clean clone of 00dac68), `runs/signoff.csv` |
-| Verdict | **SIGNOFF OPEN**: 26 checks passed; open only the two rows of `tb/pending`, as in release 1.0; `record` is not applicable to the run that writes the record, and `lock` in a clone |
-| `signoff run --release` | **SIGNOFF FAIL** on exactly those two rows: 28 passed, `lock` and `record` among them, DRC and LVS too (run G1's database, commit 087b7ad, 50 minutes with six threads). A first run, made before `runs/signoff.csv` held run G1's figures, also failed `record` (`runs/G1_release11.rst`, section 8) |
-| Rebuild | `HOME=$(mktemp -d) make signoff THREADS=8 RECORD=--record` in a fresh clone: 5 hours 9 minutes (run G1) |
-
-| Change | Commit | Result on run G1 |
-|---|---|---|
-| Spare cells: 108 clusters of 12 cells (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, `buf_4`, the design's reset flop, three ties), 1,296 cells, 17,440 um2 (physical design, section 5.3) | 3a2f9b7 | 108 clusters drawn on the final database; `check_floorplan.tcl` passes every spare verdict (108 full clusters, 1,296 cells, every input tied, every output open, none over a macro, 19 in detection's fence, farthest row site 149.1 um from a full cluster and control-unit cell 97.2 um, 108 spare flops off the chains), utilization 52.3% |
-| ECO rounds judged on the sign-off's extraction (`eco_judge.py`); the estimate is only printed | 3a2f9b7 | all four rounds kept, each no worse than the one before on the extraction |
-| The rule that moves an unfenced cell over a macro to the column limited to the stages up to routing | 3a2f9b7 | the ECO logs of all four rounds show 0 cells moved to the column |
-| Third ECO round | 894e68b | setup +0.148 to +0.170 ns |
-| Fourth ECO round: a delay cell in front of each hold endpoint that still fails on the extraction | 6d4fc8d | one delay cell; fast hold -0.0070 to +0.0229 ns (func) and +0.0237 ns (scan) |
-| Metal-only ECO stage, `make eco_metal`, with the trial patch `eco/irq_overrun.patch` and `signoff/teesta_acq_eco.toml` | 894e68b, 6d4fc8d, 483def9 | trial on run G1's final database (`runs/G1_eco_metal_trial.rst`): the same three spares of cluster 053 and the same 10 nets as on run F2; every other net, cell and special wire unchanged; `frozen` (base layers, pins, outline), `equiv`, `rtl`, `slack` (39 of 39), `electrical`, `antenna` and `lvs` pass, `routing` fails only on its `tool:` row; the trial's DRC on this database had not ended when this section was written (the same change's GDS on run F2's database passed DRC). A first sign-off run of the trial was killed by the machine's out-of-memory killer |
-| Strict antenna deck as an own check | 82fc624 | run by hand on run G1's GDS: 2 nets into detection's grid SRAMs at 210.0 and 214.5, under the bar of 220 (the kit's deck, which the sign-off runs, passes) |
-
-| Figure | Release 1.0 (run E5) | Release 1.1 (run G1) |
-|---|---|---|
-| Setup, func, slow | +0.0016 ns | +0.168 ns (`core.detect.candidate_key[12]` to `semi_value[0]`) |
-| Scan, slow: setup; recovery of the reset in test mode | +4.13 ns; +0.85 ns | +4.18 ns; +0.97 ns |
-| Hold, fast, func and scan | +0.0075 and +0.020 ns | +0.0236 and +0.0239 ns |
-| Cell area | 1.1034 mm2 | 1.1211 mm2 (77,331 placed cells) |
-| Utilization (sign-off) | 51.9% | 52.3% |
-| Wire length | 3.785 m | 3.799 m |
-| Peak power | 183.5 mW | 183.5 mW |
-| Static IR drop | VDD 1.15%, VSS 0.89% | VDD 1.149%, VSS 0.891% |
-| Insertion delay and spread at slow, restated with the corrected check (commit 5c948f1) | func 2.713 and 0.505 ns; scan 3.147 and **0.940 ns** | func 2.703 and 0.542 ns (0.383 typical, 0.285 fast); scan 3.084 and **0.923 ns** (0.581 typical, 0.388 fast). First given as 0.244 ns in func and 0.626 ns in scan, which was understated: the check also took the pad pin's arrival off the spread |
-| Electromigration (share of half the limit) | 57.7% | 58.5% on a Metal1 rail (VSS) |
-| DRC, LVS | pass | pass |
-
-Runs F1 and F2 (`runs/F_spare_cells.rst`) built the same base without the
-fourth round; run G1's routed database and its third round's database
-equal theirs byte for byte. The metal-only trial was first made on run
-F2's final database (`runs/F_eco_metal_trial.rst`), where DRC and LVS of
-its GDS also passed.
 
 ## Open items
 
