@@ -30,6 +30,13 @@ set eco_detour_length 300.0
 set eco_detour_buffer sg13g2_buf_8
 set eco_detour_strong {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 
+# A buffer on a setup path within eco_detour_slack ns of failing that stands
+# more than eco_stray_distance um outside the box of its driver and loads,
+# with its two nets routed over eco_stray_ratio times that box, is moved
+# into the box
+set eco_stray_distance 100.0
+set eco_stray_ratio    2.0
+
 # -----------------------------------------------------------------------------
 # Libraries and modes
 # -----------------------------------------------------------------------------
@@ -227,6 +234,130 @@ proc buffer_detoured_drivers {block} {
 }
 
 puts "ECO: [buffer_detoured_drivers $block] detoured nets get a buffer at their driver"
+
+# -----------------------------------------------------------------------------
+# Buffers far from their driver and loads
+# -----------------------------------------------------------------------------
+
+# On run H4's routed database the worst path at 6.90 ns ran from the nand4_1
+# _194828_ through 389 um of wire to the buffer place16906, and back through
+# 339 um to its only load, 49 um from the nand4_1: 1.44 ns in the nand4_1
+# alone. The buffer had stood there since placement. The first ECO round
+# upsized it, which loaded the nand4_1 more, and the extraction read the
+# path 0.12 ns worse. Such a buffer is moved to the middle of its driver's
+# and loads' pins before any repair, and both of its nets are rerouted.
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [expr {$found ? [list $x $y] : {}}]
+}
+
+proc port_point {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc move_stray_buffers {block} {
+    global eco_detour_slack eco_stray_distance eco_stray_ratio
+    set dbu   [$block getDbUnitsPerMicron]
+    set done  [dict create]
+    set count 0
+    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max $eco_detour_slack]
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
+                continue
+            }
+            set iterm  [sta::sta_to_db_pin $pin]
+            set buffer [$iterm getInst]
+            set name   [$buffer getName]
+            if {[dict exists $done $name]} {
+                continue
+            }
+            dict set done $name 1
+            set master [[$buffer getMaster] getName]
+            if {![string match sg13g2_buf_* $master] || [$buffer getPlacementStatus] ne "PLACED"
+                || [$buffer isDoNotTouch]} {
+                continue
+            }
+            set in_net  [[$buffer findITerm A] getNet]
+            set out_net [$iterm getNet]
+            if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net getWire] eq "NULL" || [$out_net getWire] eq "NULL"
+                || [$in_net getSigType] ne "SIGNAL" || [$out_net getSigType] ne "SIGNAL"} {
+                continue
+            }
+
+            # The box of the driver of its input and of every load of its output
+            set points {}
+            foreach other [$in_net getITerms] {
+                if {[$other getIoType] eq "OUTPUT"} {
+                    lappend points [pin_point $other]
+                }
+            }
+            foreach bterm [$in_net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    lappend points [port_point $bterm]
+                }
+            }
+            set drivers [llength $points]
+            foreach other [$out_net getITerms] {
+                if {[$other getIoType] eq "INPUT"} {
+                    lappend points [pin_point $other]
+                }
+            }
+            foreach bterm [$out_net getBTerms] {
+                lappend points [port_point $bterm]
+            }
+            set points [lsearch -all -inline -not -exact $points {}]
+            if {$drivers != 1 || [llength $points] < 2} {
+                continue
+            }
+            set xs [lmap xy $points {lindex $xy 0}]
+            set ys [lmap xy $points {lindex $xy 1}]
+            set x0 [tcl::mathfunc::min {*}$xs]
+            set x1 [tcl::mathfunc::max {*}$xs]
+            set y0 [tcl::mathfunc::min {*}$ys]
+            set y1 [tcl::mathfunc::max {*}$ys]
+            lassign [pin_point $iterm] bx by
+            set outside [expr {max($x0 - $bx, 0, $bx - $x1) + max($y0 - $by, 0, $by - $y1)}]
+            set box     [expr {$x1 - $x0 + $y1 - $y0}]
+            set routed  [expr {[length_sum [wire_lengths [$in_net getWire]]] + [length_sum [wire_lengths [$out_net getWire]]]}]
+            if {$outside < $eco_stray_distance * $dbu || $routed < $eco_stray_ratio * $box} {
+                continue
+            }
+
+            # The middle of the pins, which the legalization later puts on a
+            # free site of the buffer's own fence
+            set mx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set my [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            set group [$buffer getGroup]
+            if {$group ne "NULL"} {
+                set inside 0
+                foreach region_box [[$group getRegion] getBoundaries] {
+                    if {$mx >= [$region_box xMin] && $mx < [$region_box xMax]
+                        && $my >= [$region_box yMin] && $my < [$region_box yMax]} {
+                        set inside 1
+                    }
+                }
+                if {!$inside} {
+                    puts [format "Stray buffer %s (%s) left in place: the middle of its pins lies outside its fence" $name $master]
+                    continue
+                }
+            }
+            set cell [[$buffer getMaster] getWidth]
+            $buffer setLocation [expr {$mx - $cell / 2}] [expr {$my - [[$buffer getMaster] getHeight] / 2}]
+            puts [format "Stray buffer %s (%s): %.0f um outside the box of its pins (%.0f um), nets routed %.0f um, slack %.3f ns: moved %.0f um" \
+                      $name $master [expr {$outside / double($dbu)}] [expr {$box / double($dbu)}] \
+                      [expr {$routed / double($dbu)}] [get_property $end slack] \
+                      [expr {(abs($mx - $bx) + abs($my - $by)) / double($dbu)}]]
+            incr count
+        }
+    }
+    return $count
+}
+
+puts "ECO: [move_stray_buffers $block] buffers far from their pins moved between them"
 
 # Constant nets under case analysis are skipped by the design repair, so
 # both mode pins are freed in both modes while it runs, and the reset
