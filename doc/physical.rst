@@ -678,6 +678,24 @@ the gate, and the buffer drives the detour. A round is still judged by
 the extraction that follows it, since the estimate of the new long net
 is a straight wire too.
 
+A buffer can also stand far from both its driver and its loads. On run
+H4's routed database the worst path at 6.90 ns (-0.076 ns, detection's
+compare from ``write_sum[10]`` into ``semi_output[26]``) ran from the
+``sg13g2_nand4_1`` ``_194828_`` through 389 um of wire to the buffer
+``place16906`` and back through 339 um to its only load, 49 um from the
+nand4_1. The buffer had stood there since placement, and the nand4_1 took
+1.44 ns into its 83 fF. The first ECO round upsized the buffer, which
+loaded the nand4_1 more, counted the path as met on the estimate, and
+the extraction read -0.195 ns, so the judge dropped the round; the next
+round repeated it exactly. Before any repair, every buffer on a setup path
+within 0.20 ns of failing that stands over 100 um outside the box of its
+driver's and loads' pins, with its two nets routed over twice that box's
+half perimeter, is therefore moved to the middle of those pins, and both
+of its nets are rerouted. A buffer whose fence does not hold that point
+stays. On run H4 the step moved only ``place16906`` (355 um), and the
+round, judged on the extraction, took setup at slow from -0.076 ns to
++0.189 ns.
+
 In shift every clock mux selects ``clk``, so the scan inputs meet a clock
 tree that the functional mode never times against them. The hold repair
 does not buffer the nets that the input pads drive, so each chain's first
