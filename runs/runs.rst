@@ -87,6 +87,12 @@ the stage does not give.
    H3    f083375     clock tree  +0.06       0.0         +0.03      -         -    51% of 2,015    H3_fixes_145
    H3    f083375     global rt   +0.019      0.0         +0.03      0         -    52% of 2,015    H3_fixes_145
    H3    f083375     detail rt   -0.094      -0.14       -0.0115    -         0    -               H3_fixes_145
+   H4    f7b4b82     placement   -0.27       -0.38       -          -         -    49% of 2,015    H4_release12
+   H4    f7b4b82     clock tree  +0.07       0.0         +0.03      -         -    51% of 2,015    H4_release12
+   H4    f7b4b82     global rt   +0.02       0.0         +0.03      0         -    52% of 2,015    H4_release12
+   H4    f7b4b82     detail rt   -0.076      -0.076      -0.0085    -         0    -               H4_release12
+   H4x   f7b4b82     ECO 1       -0.195      -0.21       +0.0056    -         0    -               H4_release12
+   H4    93ac937     ECO 4       +0.189      0.0         +0.0226    -         0    -               H4_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -94,6 +100,13 @@ From run G1@ on, the figures are at the 145 MHz grade's core clock of
 sign-off's extraction; H0 and H0b were built at 6.90 ns. H1a is commit
 b95ea2b with the engine region's fence files added, and H2 is commit
 b653cbc with ``runs/H2_read_registers.patch``.
+
+Run H4 is the release 1.2 run: a clean clone of commit f7b4b82 through
+detailed routing, whose first ECO round (H4x) was dropped by the judge;
+the clone then moved to commit 93ac937, which changes only the ECO stage,
+and went on from the extraction of the routed database. Its routed and ECO
+rows are the sign-off's extraction at 6.90 ns, with the hold column the
+fast corner's in func.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.

@@ -1,0 +1,121 @@
+.. ============================================================================
+.. H4_release12.rst
+.. Record of the release 1.2 run
+.. ============================================================================
+
+==============================================
+Run H4: release 1.2, built at 6.90 ns
+==============================================
+
+Run H4 is ``HOME=$(mktemp -d) make signoff RECORD=--record THREADS=8`` in
+a clean clone of commit f7b4b82, started at 20:49, with the flow of run H3
+and the SRAM input hold delays started 6 um outside the macros (commit
+aa13235). Its first two ECO rounds were dropped by the judge (section 2).
+The make was stopped at 22:36, the clone was moved to commit 93ac937,
+which changes only ``flow/scripts/eco.tcl``, and the same command was run
+again in the same clone at 22:38. The stages are redone when the content
+of their inputs changes, so every stage up to detailed routing was kept
+and the run went on from the extraction of the routed database.
+
+1. Up to detailed routing
+=========================
+
+The placed and resized databases equal run H3's byte for byte (the
+placement does not read the hold delay step). Figures are the flow's own
+estimates at the slow corner.
+
+.. table:: Run H4 up to routing
+
+   =====================================  ==============================
+   Figure                                 H4
+   =====================================  ==============================
+   placement, before repair               -0.27 ns, -0.38 ns
+   design area after placement            1,989,391 um2 (49%)
+   clock tree, setup / hold after repair  +0.07 / +0.03 ns
+   SRAM input delay cells, tree stage     263 at 241 pins
+   clock spread at slow, func / test      0.461 / 0.461 ns
+   design area after the tree             2,073,274 um2 (51%)
+   global route, before repair            -0.54 ns, -16.48 ns
+   chains cut at the tree / global route  0 / 0
+   global route, after repair             +0.02 ns, 0.0 ns; hold +0.03 ns
+   overflow                               0
+   detoured nets after repair             2 (worst 2.95, ``net18836``)
+   design area after repair               2,094,719 um2 (52%)
+   detailed route                         0 violations after 4 passes
+   =====================================  ==============================
+
+The only net over twice its pin box that matters is ``net18836``: the
+``sg13g2_buf_1`` ``place18837`` drives 1,087 um to
+``core.detect.input_high[1]``, which is not on a failing path.
+
+2. ECO rounds
+=============
+
+The routed database, extracted by the 145 MHz configuration (6.90 ns),
+read setup -0.0759 ns at slow on one endpoint, fast hold -0.0085 ns in
+func, the chains' first scan pins down to -2.0095 ns of hold in scan,
+17 pins over their slew limit at slow (SRAM data inputs of
+``grid_bank0`` and ``grid_bank2``, up to 0.986 ns against 0.595 ns, each
+driven by a gate about 190 um away) and 9 over their capacitance limit
+(``capture_buffer0`` read registers, up to 340 fF against 300 fF).
+
+The worst setup path (``core.detect.write_sum[10]`` to
+``core.detect.semi_output[26]``, and the next four) ran through one
+buffer:
+
+.. code-block:: text
+
+   _194828_/Y   (sg13g2_nand4_1)  82.9 fF  slew 1.503  delay 1.442 ns
+   place16906/X (sg13g2_buf_4)    85.3 fF              delay 0.552 ns
+
+The nand4_1 stands at (1084, 1837) um, its path's next gate ``_194830_``
+at (1133, 1826) um, and the buffer between them at (1463, 1830) um, where
+the placement had left it: 389 um of wire out and 339 um back. The first
+round of commit f7b4b82 upsized the buffer to ``sg13g2_buf_8``; its
+estimate timed the changed net as a straight wire and read +0.154 ns, and
+the extraction read the nand4_1 slower under the larger load:
+
+.. code-block:: text
+
+   _194828_/Y   (sg13g2_nand4_1)  94.1 fF  slew 1.697  delay 1.582 ns
+   place16906/X (sg13g2_buf_8)    82.6 fF              delay 0.537 ns
+   setup_slack_func_slow_1p08V_125C_ns   -0.0759   -0.1951
+   ECO JUDGE DROP: 1 figures worse on the extraction
+
+The second round started from the same database with the same script and
+was dropped in the same way. The third would have had the same start and
+script, and the fourth runs the same repairs before its delay cells, so
+the routed database, with its hold misses, would have gone to the finish
+stage.
+Commit 93ac937 moves such a buffer before any repair (physical design,
+section 8.5):
+
+.. code-block:: text
+
+   Stray buffer place16906 (sg13g2_buf_4): 329 um outside the box of its pins (61 um),
+       nets routed 728 um, slack -0.076 ns: moved 355 um
+   ECO: 1 buffers far from their pins moved between them
+   [INFO RSZ-0098] No setup violations found
+
+.. table:: ECO rounds on the sign-off's extraction, 145 MHz configuration
+
+   ==============================  ==========  ==========  ==========  ==========  ==========
+   Figure                          routed      round 1     round 2     round 3     round 4
+   ==============================  ==========  ==========  ==========  ==========  ==========
+   setup, func, slow               -0.0759     +0.1894     +0.1894     +0.1894     +0.1894
+   setup, scan, slow               +0.1879     +0.1879     +0.1879     +0.1879     +0.1879
+   hold, func, fast                -0.0085     +0.0061     +0.0217     +0.0223     +0.0226
+   hold, scan, fast                -0.9837     +0.0060     +0.0217     +0.0223     +0.0232
+   hold, scan, slow                -2.0095     +0.1861     +0.1860     +0.1860     +0.1860
+   slew pins over, slow            17          0           0           0           0
+   capacitance pins over, slow     9           0           0           0           0
+   cells changed, nets rerouted    -           310, 92     27, 21      0, 11       0, 11
+   judge                           -           keep        keep        keep        keep
+   ==============================  ==========  ==========  ==========  ==========  ==========
+
+The rerouted nets of rounds 3 and 4 are the trunk's nets under its
+non-default rule, which every round routes afresh. Round 4 found no hold
+endpoint failing on the extraction, so it added no delay cell. No round
+strung a buffer chain of three or more. The finish stage's own report,
+which reads a SPEF of each corner, printed +0.1870 ns of setup and
++0.0229 ns of hold.
