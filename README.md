@@ -31,14 +31,28 @@ open under `tb/pending`. Only SIGNOFF PASS is signed off.
 
 ## Release 1.2 (in progress)
 
-Release 1.2 is to add a **145 MHz speed grade** (core clock 6.90 ns), with
-the same function, pads, macros, outline, port budgets, modes and scan
-clock, and to sign off one database built at 6.90 ns at both grades:
+Release 1.2 adds a **145 MHz speed grade** (core clock 6.90 ns), with the
+same function, pads, macros, outline, port budgets, modes and scan clock,
+and signs off one database built at 6.90 ns at both grades:
 `signoff/teesta_acq.toml` (7.30 ns) and `signoff/teesta_acq_145.toml`
-(6.90 ns, with the locked limits of the grade). It is **not released**:
-no database has yet been built through routing with every fix, and
-neither grade's whole sign-off has run on one. Releases 1.0 and 1.1 stay
+(6.90 ns, with the locked limits of the grade). Releases 1.0 and 1.1 stay
 buildable from their own commits.
+
+**Run H4** (`runs/H4_release12.rst`) is `HOME=$(mktemp -d) make signoff
+RECORD=--record THREADS=8` in a clean clone of commit f7b4b82. Its routed
+database read -0.076 ns at 6.90 ns on the sign-off's extraction, through
+a buffer that the placement had left 355 um from its driver and load.
+The first ECO round upsized that buffer, the extraction read -0.195 ns,
+and the judge dropped the round; the second did the same. The make was
+stopped, the clone moved to commit 93ac937, which changes only the ECO
+stage (a buffer far outside the box of its pins on a near-failing path is
+moved into it), and the same command went on from the routed database's
+extraction. All four rounds were then kept: setup **+0.189 ns at 6.90 ns**
+at slow, hold +0.0226 ns (func) and +0.0232 ns (scan) at fast, no slew,
+capacitance or fanout pin over its limit, on the sign-off's extraction of
+the last round. The whole sign-off of both grades runs on its final
+database; until its verdicts are written here, release 1.2 is **not
+released**.
 
 What stands on the main line, each with its commit and the run that
 measured it:
@@ -48,15 +62,18 @@ measured it:
 | Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades side by side; `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
 | Hand-off views for both grades (SDC and twelve Liberty models per grade, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
 | Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections; both miss 0.6 ns in scan at slow |
-| Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | scan spread 0.937 to 0.488 ns at slow on run H0's placement (estimate) |
+| Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | run H4's tree: 0.461 ns at slow in both modes (tree stage's estimate) |
 | Finish stage's report reads the extraction and propagated clocks | 635ec74 | prints the sign-off's +0.1680 / +0.0236 ns on run G1; the -0.63 ns came from ideal clocks and no parasitics |
-| Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route |
+| Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route; run H4: no chain to cut |
 | Lane multipliers retimed within their three stages (SG4) | ee1b572 | no multiplier path fails at global route; 54,559 um2 less area |
-| SRAM input hold delays at the pins, and a floorplan verdict against shared hold delays (review V10) | c7049e8 | 0 shared delay cells on run H0's tree (run G1: 102) |
-| Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | no failing path after repair at global route (four threads, flow of ced5276); +20,532 um2; bounded proof of equality with release 1.1's detection, 24 steps |
+| SRAM input hold delays at the pins, started 6 um outside the macro, and a floorplan verdict against shared hold delays (review V10) | c7049e8, aa13235 | run H4: 263 delay cells at 241 pins at the tree stage |
+| Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | no failing path after repair at global route; +20,532 um2; bounded proof of equality with release 1.1's detection, 24 steps |
+| ECO: stray buffers on near-failing setup paths moved into the box of their pins before any repair | 93ac937 | run H4: routed -0.076 ns to +0.189 ns at 6.90 ns on the extraction |
+| Clock check ties its SPEF to the database (review V6) | 5a998f7 | passes on run G1 with its own extraction, fails with run H3's |
 
 Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
-`runs/H1_engine_region.rst`):
+`runs/H1_engine_region.rst`, `runs/H3_fixes_145.rst`,
+`runs/H4_release12.rst`):
 
 | Run | What | Setup, slow | Endpoints |
 |---|---|---|---|
@@ -66,22 +83,25 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 | H1n | flow of b95ea2b, global route | -0.249 ns | 14 |
 | H1a | H1n with the engine region, global route | -0.321 ns | 98 |
 | H3 | every fix of f083375, no region, global route | +0.019 ns | 0 (3 detoured nets) |
-| H3 | the same, routed, sign-off extraction, before the ECO | -0.094 ns (hold -0.0115 ns; 17 slew pins, since fixed in the flow) | 3 |
+| H4 | flow of f7b4b82, global route | +0.02 ns | 0 (2 detoured nets) |
+| H4 | routed, sign-off extraction, before the ECO | -0.076 ns (hold -0.0085 ns func, -2.01 ns at the scan inputs) | 1 |
+| H4 | after four ECO rounds of 93ac937, sign-off extraction | +0.189 ns (hold +0.0226 ns) | 0 |
 
 Open for release 1.2:
 
-- Every fix together (run H3, `runs/H3_fixes_145.rst`) meets 6.90 ns at
-  global route on the flow's estimate, and its routed database reads
-  -0.094 ns on 3 endpoints before the ECO. Its ECO rounds had not been
-  judged when this was written.
+- The whole sign-off of both grades, the own checks, the views, the
+  metal-only trial and both `--release` checks on run H4's final database
+  are running; `runs/signoff.csv` holds no 145 MHz row yet.
+- Run H4 is a clean clone through routing, continued in the same clone
+  from the ECO with commit 93ac937. No clone of 93ac937 has been built
+  from synthesis.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
-  flow. Two more attempts, or the section on a missed target, remain.
-- Read registers are not placed at their SRAM pin faces (review V11); one
-  read arc of run G1 misses 6.90 ns by 0.053 ns. A first placement step
-  (run H2, `runs/H2_read_registers.rst`) cost the old grid add more than
-  it gained and is not in the flow; it is to be tried again with
-  detection's per-bank add.
+  flow. Without it, run H4 has 2 nets over twice their pin box after the
+  repair at global route (release 1.1: 56).
+- Read registers are not placed at their SRAM pin faces (review V11). A
+  first placement step (run H2, `runs/H2_read_registers.rst`) cost the
+  old grid add more than it gained and is not in the flow.
 - Cells of other units can join detection's fence. Traced with
   `scripts/fence_members.tcl` (`runs/H2_read_registers.rst`, section 4):
   the fence's region is inclusive, global placement can put a cell of
@@ -90,16 +110,21 @@ Open for release 1.2:
   cell without a group that stands in a fence. Seen on run H2's baseline
   (`core.engine.loader.partial_im_high[14]`, about 1,080 um from its
   driver, and the SPI clock mux) and on run G1's final database (the SPI
-  clock mux and `core.sequencer.shared_divider.quotient[8]`); none on run
-  H3. The rule is unchanged.
-- Review findings V2 (the ECO rounds can string buffer chains; now
-  counted in each round's log), V3, V4
-  (no stage check of the test-mode spread), V5, V6, V8 and V9 are open
-  (`doc/design_review.rst`, section 6).
-- No routed database at 6.90 ns with the fixes has been judged, so the
-  grade's timing, the routed scan spread, IR drop and electromigration at
-  the grade's peak, the metal-only trial and both `--release` checks are
-  not run, and `runs/signoff.csv` holds no 145 MHz row.
+  clock mux and `core.sequencer.shared_divider.quotient[8]`); none on runs
+  H3 and H4. The rule is unchanged.
+- The placement leaves some buffers far from their driver and loads
+  (run H4: `place16906`, 355 um; `place18837` drives 1,087 um to one
+  register); the ECO moves only those on setup paths within 0.20 ns of
+  failing. Why the placement stage leaves them there is not traced.
+- On run H4's routed database, 17 SRAM data inputs of `grid_bank0` and
+  `grid_bank2` were over their slew limit at slow (up to 0.986 ns against
+  0.595 ns), each driven by a gate about 190 um away, and 9 read-register
+  outputs of `capture_buffer0` over 300 fF. The global route stage's
+  estimate does not show them; the first ECO round mended all of them.
+- Review findings V2 (the ECO rounds can string buffer chains; counted in
+  each round's log, none in run H4), V3, V4 (no stage check of the
+  test-mode spread), V5, V8 and V9 are open (`doc/design_review.rst`,
+  section 6).
 
 ## Release 1.1
 
