@@ -765,6 +765,14 @@ other net is held as special wiring with its exact shapes, so that the
 router cannot move it. A held net that a changed net runs into is
 released and routed again in the next attempt, up to three. An antenna on
 a changed net gets jumpers to a higher layer, since no diode can be added.
+If one is still left, every changed net is routed again without the top
+signal layer. On run H4's final database the new net into the irq
+register's data pin ran 296 um up Metal4 from the pin and jogged on Metal5
+near its driver, so until Metal5 is made the pin's gate alone collected
+the Metal4 run's charge (ratio 268.7 against 200). The jumpers mended
+nothing, since Metal5 runs across Metal4. Routed on Metal2 to Metal4, the
+jogs lie below the long runs and join them to the driver first, and no
+changed net broke the rule.
 The routed nets are spliced into the DEF, which is then compared with the
 start: every other net, cell and special wire must be unchanged. The GDS
 follows through the project's own recipe, and

@@ -239,6 +239,35 @@ for {set round 0} {$round < 3 && $violations == 0 && [check_antennas] > 0} {incr
     set violations [drt::detailed_route_num_drvs]
 }
 
+# A long run that reaches the top signal layer only for a jog near its far
+# end is joined to its driver only when that layer is made, so until then
+# the gate collects the run's charge alone. On run H4's final database the
+# new net into the irq register's data pin ran 296 um up Metal4 from the
+# pin and jogged on Metal5 near the driver: cumulative ratio 268.7 against
+# 200 at Metal4, and the jumpers mended nothing, since Metal5 runs the
+# other way. The changed nets are then routed again with the top signal
+# layer left out, so that every jog lies below the long runs and joins them
+# to the driver before they are made.
+if {$violations == 0 && [check_antennas] > 0} {
+    set tech  [[ord::get_db] getTech]
+    set level [[$tech findLayer $signal_layer_top] getRoutingLevel]
+    set lower [[$tech findRoutingLayer [expr {$level - 1}]] getName]
+    puts "Antenna violations left after the jumpers: the changed nets are routed again on $signal_layer_bottom to $lower"
+    dict for {name -} $changed {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {$net ne "NULL"} {
+            $net clearGuides
+        }
+    }
+    set_routing_layers -signal $signal_layer_bottom-$lower
+    global_route -verbose
+    detailed_route -output_drc $::env(OUT_DIR)/eco_metal_route_drc.rpt -droute_end_iter 16 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+}
+
 set routed 0
 dict for {name -} $changed {
     set net [$block findNet $name]
