@@ -243,8 +243,12 @@ include flow/views.mk
 # RECORD=--record adds the run's figures to runs/signoff.csv
 RECORD ?=
 
-# The two grades' sign-off runs go side by side, each with SIGNOFF_THREADS
-SIGNOFF_THREADS ?= 7
+# The two grades' sign-off runs go one after the other, each with
+# SIGNOFF_THREADS. Side by side with seven threads each, run H4's two runs
+# and the strict antenna deck outgrew the 47 GB machine: each run's main
+# process held 9 GB and its rule decks up to 16 GB more, and the kernel
+# killed the 137 MHz run in its DRC.
+SIGNOFF_THREADS ?= 14
 
 # The own checks that read a grade's constraints or its sign-off output:
 # $(1) the sign-off's output folder, $(2) the grade's core clock period
@@ -263,10 +267,8 @@ signoff: $(FINAL)/teesta_acq.gds
 	status=0; \
 	GDS=$(FINAL)/teesta_acq.gds WORK=$(BUILD)/antenna_strict \
 	    scripts/antenna_strict.sh > $(BUILD)/antenna_strict.log 2>&1 & strict=$$!; \
-	$(SIGNOFF_145) -j $(SIGNOFF_THREADS) $(RECORD) > $(BUILD)/signoff_145.log 2>&1 & grade_145=$$!; \
+	$(SIGNOFF_145) -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
-	wait $$grade_145 || status=1; \
-	cat $(BUILD)/signoff_145.log; \
 	$(MAKE) -j $(THREADS) views || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
 	    scripts/scan_shift.sh || status=1; \

@@ -96,6 +96,99 @@ proc rule_markers {box file} {
     return $markers
 }
 
+# Shapes of other nets on the stubs' layers within reach of any stub, as
+# lists of layer name and box in database units: routed wires and vias of
+# every signal and clock net, and special wires
+proc stub_neighbours {block patches reach} {
+    set areas {}
+    foreach patch $patches {
+        lassign $patch net layer line
+        lassign $line x1 y1 x2 y2
+        lappend areas [list [$layer getName] [$net getName] \
+                           [expr {min($x1, $x2) - $reach}] [expr {min($y1, $y2) - $reach}] \
+                           [expr {max($x1, $x2) + $reach}] [expr {max($y1, $y2) + $reach}]]
+    }
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    # A via's outline on both of its metal layers, which
+                    # errs on the side of the wider enclosure
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        error "a via of [$net getName] that is not a technology via"
+                    }
+                    set candidates {}
+                    foreach via_layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                        lappend candidates [list [$via_layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    }
+                } else {
+                    set candidates [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+                }
+                foreach candidate $candidates {
+                    lassign $candidate layer sx1 sy1 sx2 sy2
+                    foreach area $areas {
+                        lassign $area area_layer owner ax1 ay1 ax2 ay2
+                        if {$layer eq $area_layer && $owner ne [$net getName]
+                            && $sx2 >= $ax1 && $sx1 <= $ax2 && $sy2 >= $ay1 && $sy1 <= $ay2} {
+                            lappend found [list $layer [$net getName] $sx1 $sy1 $sx2 $sy2]
+                        }
+                    }
+                }
+                set candidates {}
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] eq "NULL"} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                foreach area $areas {
+                    lassign $area area_layer owner ax1 ay1 ax2 ay2
+                    if {$layer eq $area_layer && [$box xMax] >= $ax1 && [$box xMin] <= $ax2
+                        && [$box yMax] >= $ay1 && [$box yMin] <= $ay2} {
+                        lappend found [list $layer [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# The smallest gap between a box and the neighbours on its layer, or a
+# large number where none is near
+proc stub_clearance {layer box neighbours} {
+    lassign $box x1 y1 x2 y2
+    set clearance 1e9
+    foreach neighbour $neighbours {
+        lassign $neighbour neighbour_layer name nx1 ny1 nx2 ny2
+        if {$neighbour_layer ne $layer} {
+            continue
+        }
+        set dx [expr {max($nx1 - $x2, $x1 - $nx2, 0)}]
+        set dy [expr {max($ny1 - $y2, $y1 - $ny2, 0)}]
+        set clearance [expr {min($clearance, hypot($dx, $dy))}]
+    }
+    return $clearance
+}
+
 proc widen_trunk_stubs {block rule_name report} {
     set dbu  [$block getDbUnitsPerMicron]
     set rule [$block findNonDefaultRule $rule_name]
@@ -104,7 +197,13 @@ proc widen_trunk_stubs {block rule_name report} {
     }
     set patches [trunk_stub_patches $block]
 
-    set boxes {}
+    # The wider stub keeps one edge of the old one where the centred path
+    # would come closer to another net than the layer's spacing. On run H4
+    # the centred path of clock_trunk_net_4 came 0.135 um from a via of
+    # net5537 on Metal2, which the router's check in this stage did not
+    # report and the sign-off's did.
+    set neighbours [stub_neighbours $block $patches [expr {2 * $dbu}]]
+    set shifted {}
     foreach patch $patches {
         lassign $patch net layer line
         lassign $line x1 y1 x2 y2
@@ -112,6 +211,64 @@ proc widen_trunk_stubs {block rule_name report} {
         if {$layer_rule eq "NULL"} {
             error "rule $rule_name has no width on [$layer getName]"
         }
+        set half    [expr {[$layer_rule getWidth] / 2}]
+        set shift   [expr {([$layer_rule getWidth] - [$layer getWidth]) / 2}]
+        set spacing [$layer getSpacing]
+        # Candidates in order of preference: centred, then moved to either
+        # side, each first at full length and then with one or both ends
+        # pulled back so that the wide end stops where the old one did
+        set upright [expr {$x1 == $x2}]
+        set low_x  [expr {min($x1, $x2)}]
+        set low_y  [expr {min($y1, $y2)}]
+        set high_x [expr {max($x1, $x2)}]
+        set high_y [expr {max($y1, $y2)}]
+        set best {}
+        foreach trim [list {0 0} [list $shift 0] [list 0 $shift] [list $shift $shift]] {
+            lassign $trim trim_low trim_high
+            foreach offset [list 0 [expr {-$shift}] $shift] {
+                if {$upright} {
+                    set line [list [expr {$low_x + $offset}] [expr {$low_y + $trim_low}] \
+                                   [expr {$high_x + $offset}] [expr {$high_y - $trim_high}]]
+                } else {
+                    set line [list [expr {$low_x + $trim_low}] [expr {$low_y + $offset}] \
+                                   [expr {$high_x - $trim_high}] [expr {$high_y + $offset}]]
+                }
+                lassign $line lx1 ly1 lx2 ly2
+                if {$lx2 < $lx1 || $ly2 < $ly1} {
+                    continue
+                }
+                set box [list [expr {$lx1 - $half}] [expr {$ly1 - $half}] [expr {$lx2 + $half}] [expr {$ly2 + $half}]]
+                set clearance [stub_clearance [$layer getName] $box $neighbours]
+                if {$clearance >= $spacing} {
+                    set best [list $line $offset $trim $clearance]
+                    break
+                }
+            }
+            if {$best ne {}} {
+                break
+            }
+        }
+        if {$best eq {}} {
+            error [format "the widened stub of %s on %s at (%.3f %.3f) comes within %.3f um of another net however it is placed" \
+                       [$net getName] [$layer getName] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+                       [expr {$spacing / double($dbu)}]]
+        }
+        lassign $best line offset trim clearance
+        if {$offset != 0 || $trim ne {0 0}} {
+            puts [format "Trunk stub: %s %s at (%.3f %.3f) widened %.3f um to one side, ends pulled back %.3f and %.3f um, %.3f um from the nearest other net" \
+                      [$net getName] [$layer getName] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+                      [expr {$offset / double($dbu)}] [expr {[lindex $trim 0] / double($dbu)}] \
+                      [expr {[lindex $trim 1] / double($dbu)}] [expr {$clearance / double($dbu)}]]
+        }
+        lappend shifted [list $net $layer $line]
+    }
+    set patches $shifted
+
+    set boxes {}
+    foreach patch $patches {
+        lassign $patch net layer line
+        lassign $line x1 y1 x2 y2
+        set layer_rule [$rule getLayerRule $layer]
         # The same centre line again, as a path of the trunk's rule
         set encoder [odb::dbWireEncoder]
         $encoder append [$net getWire]
