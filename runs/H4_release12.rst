@@ -119,3 +119,105 @@ endpoint failing on the extraction, so it added no delay cell. No round
 strung a buffer chain of three or more. The finish stage's own report,
 which reads a SPEF of each corner, printed +0.1870 ns of setup and
 +0.0229 ns of hold.
+
+3. Whole sign-off
+=================
+
+``make signoff`` then ran both grades' whole sign-off side by side, with
+seven threads each, beside the strict antenna deck.
+
+The **137 MHz run was killed** by the kernel's out-of-memory killer
+5,280 s in, during its DRC (``Out of memory: Killed process 25483
+(python3) ... anon-rss:9218704kB``). Each run's main process held about
+9 GB, and its rule decks up to 16 GB more (``extra0``, ``extra3`` to
+``extra5`` and the tiled deck at once). It wrote no report, so it gave no
+verdict. The checks that it had printed before, all on this database:
+
+.. code-block:: text
+
+   PASS  design, size, structure, bench, placement, antenna, crossings, equiv,
+         coverage, grid, parasitics, electrical (19 of 19), slack (39 of 39),
+         corners, clocks, constrained, exceptions, sdc, macros, power, gatesim, ir
+   OPEN  routing      4 of 6 items passed
+         fail rules/Metal_Spacing/Metal2: 4 in .../routing/violations.txt:
+              clock_trunk_net_4 and net5537 at 1377.407 1283.100 um, ...
+         fail top_layer: 44 nets above Metal5 (the tool row)
+
+The **145 MHz run** went on alone. Every check but ``drc`` had ended
+when this section was written:
+
+.. code-block:: text
+
+   PASS  design, size, structure, bench, antenna, placement, crossings, equiv,
+         coverage, grid, parasitics, electrical (19 of 19), slack (39 of 39),
+         corners, constrained, clocks, exceptions, sdc, power, macros, gatesim,
+         ir, lvs (26 of 26), rtl (6 of 6)
+   OPEN  routing      4 of 6 items passed (the same two items)
+   OPEN  mutants      25 of 30 and 13 of 20 caught, as before
+
+Worst slack of each mode and corner in the sign-off's own timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), in ns:
+
+.. table:: Run H4's final database, whole sign-off timing
+
+   ====================  ==========  ==========  ==========  ==========
+   Mode, corner          137 setup   137 hold    145 setup   145 hold
+   ====================  ==========  ==========  ==========  ==========
+   func, slow            +0.5870     +0.0765     +0.1870     +0.0765
+   func, typical         +3.1473     +0.0469     +2.7473     +0.0469
+   func, fast            +3.4142     +0.0229     +3.2142     +0.0229
+   scan, slow            +0.5853     +0.1860     +0.1853     +0.1860
+   scan, typical         +3.2571     +0.0875     +2.8571     +0.0875
+   scan, fast            +4.6256     +0.0229     +4.2256     +0.0229
+   ====================  ==========  ==========  ==========  ==========
+
+Static drop (``ir/VDD.log``, ``ir/VSS.log``): VDD 1.13% and VSS 0.86% at
+the 137 MHz grade's peak, VDD 1.20% and VSS 0.91% at the 145 MHz grade's,
+against 1.6%.
+
+The ``routing`` check fails on a real rule item besides the tool row. The
+pending rows ``teesta_acq:routing`` and ``teesta_acq_145:routing`` name
+only ``top_layer``, but the tool counts a check with a pending row as
+open whatever item fails, so the verdict OPEN of this database would hide
+the spacing markers. This database is therefore **not released**.
+
+4. The spacing markers at a widened trunk stub
+==============================================
+
+The finish stage widens the trunk's pin-access stubs to the trunk's double
+width, centred on each stub. At (1377.12, 1282.0 to 1283.52) um the
+widened Metal2 stub of ``clock_trunk_net_4`` reached x = 1377.32 um, and a
+Via2 of ``net5537`` starts at x = 1377.455 um: 0.135 um, under Metal2's
+0.21 um. The 0.20 um stub had kept 0.235 um. The stage's own router check
+round each stub (``trunk_stubs_drc.*``) reported nothing: run on the final
+database again with a box round that spot, ``drt::check_drc`` found only a
+marker inside ``clock_trunk_net_4`` and not the one against ``net5537``,
+which the sign-off's checker, reading the layout afresh with the LEF's
+spacing, finds.
+
+Commit f02012a places each widened stub clear of other nets by geometry
+(physical design, section 7.1). Its finish stage, run by hand on run H4's
+last ECO database (``9_eco4.odb``, four threads, 4 minutes):
+
+.. code-block:: text
+
+   Trunk stub: clock_trunk_net_4 Metal2 at (1376.160 1283.520) widened 0.000 um to one side,
+       ends pulled back 0.000 and 0.100 um, 0.247 um from the nearest other net
+   Trunk stub: clock_trunk_net_4 Metal2 at (1377.120 1282.000) widened -0.100 um to one side,
+       ends pulled back 0.000 and 0.000 um, 0.235 um from the nearest other net
+   Trunk stubs widened: 11
+
+``scripts/trunk_check.tcl`` passed on that database (5 trunk nets, 11
+stubs inside patches of the double width), and ``signoff run
+signoff/teesta_acq_145.toml --only routing`` on it gave 5 of 6 items, with
+only ``top_layer`` (the tool row) failing. No GDS was made from it, and no
+other check has judged it.
+
+5. Memory
+=========
+
+Commit f02012a also runs the two grades' sign-off one after the other
+(``SIGNOFF_THREADS`` 14). Side by side they do not fit the 47 GB machine.
+``make signoff`` from a clean clone then takes about three hours to the
+GDS and about two for each sign-off, so the release run needs a session
+of its own from its first minute.
