@@ -27,7 +27,11 @@ a 145 MHz grade (6.90 ns) signed off with the 137 MHz grade on one
 database built at 6.90 ns, is in progress and not released (section
 "Release 1.2"). Both releases so far end their whole sign-off in SIGNOFF
 OPEN with only the mutant bars and the `tool:` row of `routing:top_layer`
-open under `tb/pending`. Only SIGNOFF PASS is signed off.
+open under `tb/pending`. Only SIGNOFF PASS is signed off. Release 1.2's
+run H4 met 6.90 ns and 7.30 ns at every corner on its final database, but
+its 137 MHz sign-off ran out of memory and both grades' routing check
+found a real spacing fault at a widened trunk stub, since fixed in the
+flow and not yet rebuilt.
 
 ## Release 1.2 (in progress)
 
@@ -47,12 +51,32 @@ and the judge dropped the round; the second did the same. The make was
 stopped, the clone moved to commit 93ac937, which changes only the ECO
 stage (a buffer far outside the box of its pins on a near-failing path is
 moved into it), and the same command went on from the routed database's
-extraction. All four rounds were then kept: setup **+0.189 ns at 6.90 ns**
-at slow, hold +0.0226 ns (func) and +0.0232 ns (scan) at fast, no slew,
-capacitance or fanout pin over its limit, on the sign-off's extraction of
-the last round. The whole sign-off of both grades runs on its final
-database; until its verdicts are written here, release 1.2 is **not
-released**.
+extraction. All four rounds were then kept.
+
+On run H4's final database the whole sign-off's timing met both grades at
+every corner in both modes: setup **+0.1870 ns at 6.90 ns** and +0.5870 ns
+at 7.30 ns at slow, hold +0.0229 ns at fast in both modes. Release 1.2 is
+nevertheless **not released**:
+
+- The 137 MHz sign-off was killed by the kernel's out-of-memory killer
+  during its DRC, while both grades' runs and the strict antenna deck
+  shared the 47 GB machine. It gave no verdict. The 22 checks that it had
+  printed passed, apart from routing.
+- Both grades' `routing` check fails on four real Metal2 spacing markers
+  between a trunk stub that the finish stage widened (`clock_trunk_net_4`)
+  and a via of `net5537`, 0.135 um apart against 0.21 um, besides the
+  `top_layer` tool row. The pending rows name only `top_layer`, but the
+  tool takes a whole check with a pending row as open, so the 145 MHz
+  run's OPEN would hide the markers.
+- The 145 MHz sign-off passed every other check that had ended when this
+  was written (lvs, rtl, power, ir, gatesim, slack and the rest), with
+  mutants open as before; its DRC was still running.
+
+Commit f02012a places each widened stub clear of other nets. Its finish
+stage on run H4's last ECO database passed the trunk check, and the
+sign-off's `routing` check on that database failed only `top_layer`. The
+same commit runs the two grades' sign-off one after the other. No final
+database of f02012a has been built or signed off.
 
 What stands on the main line, each with its commit and the run that
 measured it:
@@ -70,6 +94,8 @@ measured it:
 | Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | no failing path after repair at global route; +20,532 um2; bounded proof of equality with release 1.1's detection, 24 steps |
 | ECO: stray buffers on near-failing setup paths moved into the box of their pins before any repair | 93ac937 | run H4: routed -0.076 ns to +0.189 ns at 6.90 ns on the extraction |
 | Clock check ties its SPEF to the database (review V6) | 5a998f7 | passes on run G1 with its own extraction, fails with run H3's |
+| Metal-only ECO: an antenna left after the jumpers is routed again below the top signal layer | 8924e6d | trial on run H4's database: the new irq data pin net fell from 268.7 to under 200; no changed net breaks the rule (`runs/H4_eco_metal_trial.rst`) |
+| Widened trunk stubs keep the layer's spacing from other nets; the two sign-offs run one after the other | f02012a | on run H4's last ECO database: trunk check passes, `routing` fails only `top_layer` |
 
 Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 `runs/H1_engine_region.rst`, `runs/H3_fixes_145.rst`,
@@ -89,12 +115,18 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 
 Open for release 1.2:
 
-- The whole sign-off of both grades, the own checks, the views, the
-  metal-only trial and both `--release` checks on run H4's final database
-  are running; `runs/signoff.csv` holds no 145 MHz row yet.
+- The release run: a clean-clone `make signoff RECORD=--record` of a
+  commit with f02012a, both grades' whole sign-off on its database, the
+  own checks at both grades, the views, both `--release` checks and both
+  grades' rows in `runs/signoff.csv` (which still holds run G1's). Run
+  H4's own checks and views ran after its 145 MHz sign-off and are in its
+  record where they ended.
+- The metal-only trial on run H4's database built its GDS with no
+  antenna left (`runs/H4_eco_metal_trial.rst`); its sign-off (`frozen`,
+  `equiv`, `slack` at both grades, DRC and LVS) was not run, since memory
+  went to run H4's sign-off.
 - Run H4 is a clean clone through routing, continued in the same clone
-  from the ECO with commit 93ac937. No clone of 93ac937 has been built
-  from synthesis.
+  from the ECO with commit 93ac937.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow. Without it, run H4 has 2 nets over twice their pin box after the
