@@ -83,7 +83,7 @@ measured it:
 
 | Change | Commit | Result |
 |---|---|---|
-| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades side by side; `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
+| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades' sign-off (one after the other since f02012a); `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
 | Hand-off views for both grades (SDC and twelve Liberty models per grade, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
 | Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections; both miss 0.6 ns in scan at slow |
 | Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | run H4's tree: 0.461 ns at slow in both modes (tree stage's estimate) |
@@ -401,8 +401,9 @@ tree stage on, after the point where CI stops.
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
 judged on the sign-off's extraction at 6.90 ns, finish, gds), runs the
-whole sign-off of both grades side by side (`SIGNOFF_THREADS`, seven
-threads each), builds and checks the hand-off views (`make views`: GDS,
+whole sign-off of both grades one after the other (`SIGNOFF_THREADS`,
+fourteen threads each; side by side they outgrew the 47 GB machine in run
+H4), builds and checks the hand-off views (`make views`: GDS,
 LEF, netlists and SPEF shared, Liberty at three corners in both modes and
 SDC for each grade), and then runs the own checks: scan shift through all
 four chains, the four-state reset check, and for each grade
