@@ -568,8 +568,9 @@ every figure of runs H0 and H0b below is a flow estimate.
      - medium
      - Count the chains in each round, and treat a new chain as worse, or
        repair by sizing only in the ECO.
-     - each round's log counts them; the round's judge does not yet
-       treat a new chain as worse (open)
+     - each round's log counts them (run H4: none in any of its four
+       rounds); the round's judge does not yet treat a new chain as worse
+       (open)
    * - V3
      - Nothing repairs slew or capacitance after a cut. On run H0 every
        chain spans at most 26 um, but a chain whose head stands at the
@@ -594,7 +595,10 @@ every figure of runs H0 and H0b below is a flow estimate.
        synchronizer falls from +0.141 to +0.054 ns at fast).
      - low
      - Run the tree and global route hold repairs in scan mode as well.
-     - sign-off ``slack`` hold in scan at fast
+     - sign-off ``slack`` hold in scan at fast: run H4's routed database
+       read -2.01 ns at the chains' first scan pins, and its final
+       database +0.0229 ns after the ECO rounds; the tree and global route
+       repairs are unchanged (open)
    * - V6
      - The clock check does not tie its SPEF to the database, so another
        extraction with the same clock net names would be read.
@@ -629,7 +633,11 @@ every figure of runs H0 and H0b below is a flow estimate.
      - low
      - One power register per bank at each pin face if the reports show
        the add short (96 flops, about 6,000 um2).
-     - the grade's timing reports of ``write_sum`` and ``semi_value``
+     - the grade's timing reports of ``write_sum`` and ``semi_value``:
+       on run H4's final database the whole sign-off's worst setup at
+       6.90 ns is +0.187 ns at slow; the compare was the worst class
+       before the ECO (-0.076 ns, through a stray placement buffer,
+       ``runs/H4_release12.rst``)
    * - V10
      - On run G1 at 6.90 ns, 95 hold delay cells in front of grid data
        pins also drive detection logic; their worst paths all end at
