@@ -392,11 +392,11 @@ bench at 6.90 ns), synthesis and the flow through global placement at
 nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
 check and the SRAM enable and clock gate check. On a clean clone of commit
-8f53eaa, `.ci/run` with an empty home passed in 24 minutes (1,442 s) with
-eight threads, while a flow run of eight threads shared the machine (on
-f083375: 1,470 s). The commits after 8f53eaa change documents, run
-records and `flow/scripts/macro_hold.tcl`, which runs only from the clock
-tree stage on, after the point where CI stops.
+f02012a, `.ci/run` with an empty home passed in 33 minutes (1,962 s) with
+eight threads, while run H4's 145 MHz sign-off and the metal-only trial's
+sign-off shared the machine (on 8f53eaa, with a flow run of eight threads
+beside it: 1,442 s). The commits after f02012a change only documents and
+run records.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
