@@ -533,7 +533,9 @@ every figure of runs H0 and H0b below is a flow estimate.
      - The muxes take their test clock from the trunk's end and are
        balanced against the core tree.
      - ``cts.tcl`` (commit 1258f9c): 0.937 to 0.488 ns at slow on run
-       H0's placement estimate; no routed run yet
+       H0's placement estimate; on run H4's final database the corrected
+       clock check reads 0.540 ns at slow in both modes, on the
+       sign-off's extraction
    * - SG4
      - The engine region does not fit beside its banks, and the lane
        multiplier is about -0.40 ns at 6.90 ns.
@@ -646,7 +648,8 @@ every figure of runs H0 and H0b below is a flow estimate.
      - Put the SRAM input hold delays at each macro pin alone, before the
        flow's hold repair.
      - a check that no delay cell reaches both a macro input and other
-       logic (run G1 fails it with 102); open
+       logic (run G1 fails it with 102); run H4's final database passes
+       it (436 delay cells, none shared)
    * - V11
      - Read registers are not at the pin faces: on run G1 the median is
        99 um from the data pin and the worst 1,137 um; 269 are over

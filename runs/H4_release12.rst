@@ -221,3 +221,44 @@ Commit f02012a also runs the two grades' sign-off one after the other
 ``make signoff`` from a clean clone then takes about three hours to the
 GDS and about two for each sign-off, so the release run needs a session
 of its own from its first minute.
+
+6. Own checks run by hand
+=========================
+
+``make signoff`` runs the own checks after both sign-offs, so they had not
+run when this was written. These ran by hand on run H4's final database
+with the scripts of the main line at the time (commit 6d90a38):
+
+.. code-block:: text
+
+   scripts/clock_check.sh, 145 MHz sign-off's extraction (CORE_PERIOD_NS=6.90)
+   Parasitics of all 73719 routed nets, and of no other net, in .../slow_1p08V_125C.spef
+   CLOCK func slow insertion 2.712 ns spread 0.540 ns
+   CLOCK func typical insertion 1.787 ns spread 0.373 ns
+   CLOCK func fast insertion 1.263 ns spread 0.271 ns
+   CLOCK scan slow insertion 2.712 ns spread 0.540 ns
+   CLOCK scan typical insertion 1.787 ns spread 0.373 ns
+   CLOCK scan fast insertion 1.263 ns spread 0.279 ns
+   CLOCK CHECK PASS
+
+The same with the 137 MHz run's extraction (CORE_PERIOD_NS=7.30) gave the
+same figures and passed. Shift's spread at slow is 0.540 ns, where
+releases 1.0 and 1.1 had 0.940 and 0.923 ns (design review SG3), so both
+modes meet 0.6 ns at every corner.
+
+.. code-block:: text
+
+   scripts/check_floorplan.tcl (CORE_PERIOD_NS=6.90)
+   ok    utilization                51.8% of 4051200 um2 (78316 cells and macros)
+   ok    hold delays at SRAM inputs 436 delay cells, 0 reach an SRAM input and other logic
+   FLOORPLAN CHECK PASSED   (70 verdicts, all ok)
+
+``scripts/antenna_strict.sh``, run by ``make signoff`` beside the
+sign-off: ``ANTENNA STRICT PASS``, 32 markers, worst cumulative metal
+ratio 215.2 against the bar of 220.
+
+``scripts/em_check.py`` reads the peak power from the sign-off's
+``report.json``. The killed 137 MHz run wrote none, so it could not run
+at that grade (``EM CHECK FAIL: cannot read .../report.json``).
+``scripts/fence_members.tcl`` found no cell of another unit in
+detection's fence.

@@ -72,6 +72,15 @@ nevertheless **not released**:
   was written (lvs, rtl, power, ir, gatesim, slack and the rest), with
   mutants open as before; its DRC was still running.
 
+On that database the corrected clock check passes in both modes at every
+corner at both grades: spread 0.540 ns at slow in func and in shift
+(releases 1.0 and 1.1: 0.940 and 0.923 ns in shift), insertion 2.712 ns.
+The floorplan check passes (utilization 51.8%, no hold delay cell shared
+between an SRAM input and other logic), and so does the strict antenna
+deck (worst 215.2 against 220). Electromigration could not be judged at
+137 MHz, since the killed run wrote no report (`runs/H4_release12.rst`,
+section 6).
+
 Commit f02012a places each widened stub clear of other nets. Its finish
 stage on run H4's last ECO database passed the trunk check, and the
 sign-off's `routing` check on that database failed only `top_layer`. The
