@@ -175,6 +175,22 @@ Static drop (``ir/VDD.log``, ``ir/VSS.log``): VDD 1.13% and VSS 0.86% at
 the 137 MHz grade's peak, VDD 1.20% and VSS 0.91% at the 145 MHz grade's,
 against 1.6%.
 
+The 145 MHz run then ended in **SIGNOFF FAIL** on ``drc`` after 10,409 s:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 10409 s
+         fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'
+              at (1377.41, 1283.10) in teesta_acq, (1377.41, 1283.48) in teesta_acq
+   SIGNOFF FAIL teesta_acq_145 (not signed off): 25 passed; failed: drc;
+         open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=182.22 period_ns=6.9 setup_slack_ns=0.1853 hold_slack_ns=0.022917 ...
+
+The kit's deck finds the same fault as the router's check, at the same
+place (section 4). The run wrote its figures to the clone's
+``runs/signoff.csv``; they are not copied into the main line, whose record
+stays release 1.1's.
+
 The ``routing`` check fails on a real rule item besides the tool row. The
 pending rows ``teesta_acq:routing`` and ``teesta_acq_145:routing`` name
 only ``top_layer``, but the tool counts a check with a pending row as
@@ -222,12 +238,33 @@ Commit f02012a also runs the two grades' sign-off one after the other
 GDS and about two for each sign-off, so the release run needs a session
 of its own from its first minute.
 
-6. Own checks run by hand
-=========================
+6. Own checks
+=============
 
-``make signoff`` runs the own checks after both sign-offs, so they had not
-run when this was written. These ran by hand on run H4's final database
-with the scripts of the main line at the time (commit 6d90a38):
+After the 145 MHz run, ``make signoff`` (commit 93ac937 in the clone) ran
+the views and the own checks, and ended with ``Error 1``:
+
+.. code-block:: text
+
+   VIEWS CHECK PASS: 44 signals and 4 supplies agree in every view, teesta_acq at 7.30 ns, teesta_acq_145 at 6.90 ns
+   SCAN PASS: 4 chains, 3290 shift cycles at 25 MHz
+   XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
+   CLOCK CHECK PASS                                          (137 MHz grade)
+   EM CHECK FAIL: cannot read build/signoff/teesta_acq/report.json
+   FLOORPLAN CHECK PASSED                                    (137 MHz grade)
+   CLOCK CHECK PASS                                          (145 MHz grade)
+   EM CHECK PASS: 2 supply nets                              (145 MHz grade)
+   FLOORPLAN CHECK PASSED                                    (145 MHz grade)
+   TRUNK CHECK PASS: 5 trunk nets, 0 pin-access stubs over their pins, 11 inside patches
+   ANTENNA STRICT PASS
+
+Electromigration at the 145 MHz grade: 1.25 times the current of
+181.03 mW (182.22 mW peak, 1.20 mW of it in the pads), worst 53.3% of
+half the LEF limit on a VDD Metal1 rail. The trunk check passes on the
+widened stubs, whose spacing to ``net5537`` it does not judge.
+
+Before that, these ran by hand on run H4's final database with the scripts
+of the main line at the time (commit 6d90a38):
 
 .. code-block:: text
 
@@ -259,6 +296,6 @@ ratio 215.2 against the bar of 220.
 
 ``scripts/em_check.py`` reads the peak power from the sign-off's
 ``report.json``. The killed 137 MHz run wrote none, so it could not run
-at that grade (``EM CHECK FAIL: cannot read .../report.json``).
+at that grade.
 ``scripts/fence_members.tcl`` found no cell of another unit in
 detection's fence.

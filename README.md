@@ -68,18 +68,21 @@ nevertheless **not released**:
   `top_layer` tool row. The pending rows name only `top_layer`, but the
   tool takes a whole check with a pending row as open, so the 145 MHz
   run's OPEN would hide the markers.
-- The 145 MHz sign-off passed every other check that had ended when this
-  was written (lvs, rtl, power, ir, gatesim, slack and the rest), with
-  mutants open as before; its DRC was still running.
+- The 145 MHz sign-off ended in **SIGNOFF FAIL** on `drc`: the kit's
+  rule M2.b (Metal2 space 0.21 um) at the same two places, (1377.41,
+  1283.10) and (1377.41, 1283.48) um. 25 checks passed, lvs, rtl, power,
+  ir, gatesim and slack among them; mutants and routing were open.
 
 On that database the corrected clock check passes in both modes at every
 corner at both grades: spread 0.540 ns at slow in func and in shift
 (releases 1.0 and 1.1: 0.940 and 0.923 ns in shift), insertion 2.712 ns.
 The floorplan check passes (utilization 51.8%, no hold delay cell shared
-between an SRAM input and other logic), and so does the strict antenna
-deck (worst 215.2 against 220). Electromigration could not be judged at
-137 MHz, since the killed run wrote no report (`runs/H4_release12.rst`,
-section 6).
+between an SRAM input and other logic), and so do the strict antenna deck
+(worst 215.2 against 220), the views check at both grades, the scan shift
+through all four chains, the four-state reset check, the trunk check and
+electromigration at the 145 MHz grade (worst 53.3% of half the limit at
+1.25 times 181.03 mW). Electromigration could not be judged at 137 MHz,
+since the killed run wrote no report (`runs/H4_release12.rst`, section 6).
 
 Commit f02012a places each widened stub clear of other nets. Its finish
 stage on run H4's last ECO database passed the trunk check, and the
