@@ -29,9 +29,9 @@ database built at 6.90 ns, is in progress and not released (section
 OPEN with only the mutant bars and the `tool:` row of `routing:top_layer`
 open under `tb/pending`. Only SIGNOFF PASS is signed off. Release 1.2's
 run H4 met 6.90 ns and 7.30 ns at every corner on its final database, but
-its 137 MHz sign-off ran out of memory and both grades' routing check
-found a real spacing fault at a widened trunk stub, since fixed in the
-flow and not yet rebuilt.
+its 137 MHz sign-off ran out of memory, and both grades' routing check
+and the 145 MHz run's DRC found a real Metal2 spacing fault at a widened
+trunk stub, since fixed in the flow and not yet rebuilt.
 
 ## Release 1.2 (in progress)
 
