@@ -299,3 +299,12 @@ ratio 215.2 against the bar of 220.
 at that grade.
 ``scripts/fence_members.tcl`` found no cell of another unit in
 detection's fence.
+
+7. Picture
+==========
+
+``runs/teesta_acq_H4_routed.png`` is run H4's final database, drawn by
+``flow/scripts/image.py`` with the command of ``make image_routed`` in the
+run's clone (``Picture ... 1600 x 1716, 12 macros, 68 pads, 198 trunk
+segments, 112 spare clusters of 1344 cells``). It is the database that
+the 145 MHz sign-off failed on DRC, and not a release.
