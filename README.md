@@ -18,7 +18,8 @@ clock trunk from the `clk` pad along the north band and down the logic
 column; the routing is dimmed. `runs/teesta_acq_routed.png` is the same
 picture of run E4's database (release 1.0, without spares), and
 `runs/teesta_acq_units.png` (`make image_units`, run E4) colours the placed
-cells by unit.
+cells by unit. `runs/teesta_acq_H4_routed.png` is run H4's final database,
+release 1.2's run, which is not released.
 
 ## Status
 
@@ -60,8 +61,8 @@ nevertheless **not released**:
 
 - The 137 MHz sign-off was killed by the kernel's out-of-memory killer
   during its DRC, while both grades' runs and the strict antenna deck
-  shared the 47 GB machine. It gave no verdict. The 22 checks that it had
-  printed passed, apart from routing.
+  shared the 47 GB machine. It gave no verdict. Of the 23 checks that it
+  had printed, 22 passed and routing was open.
 - Both grades' `routing` check fails on four real Metal2 spacing markers
   between a trunk stub that the finish stage widened (`clock_trunk_net_4`)
   and a via of `net5537`, 0.135 um apart against 0.21 um, besides the
@@ -134,9 +135,11 @@ Open for release 1.2:
   H4's own checks and views ran after its 145 MHz sign-off and are in its
   record where they ended.
 - The metal-only trial on run H4's database built its GDS with no
-  antenna left (`runs/H4_eco_metal_trial.rst`); its sign-off (`frozen`,
-  `equiv`, `slack` at both grades, DRC and LVS) was not run, since memory
-  went to run H4's sign-off.
+  antenna left (`runs/H4_eco_metal_trial.rst`). `frozen`, `equiv` and
+  `slack` pass at both grades, and `antenna` and `electrical` at 7.30 ns;
+  `routing` fails there on the base's spacing markers and the tool item
+  (the ECO configuration has no pending list). Its `rtl`, DRC and LVS were
+  still running when this was written.
 - Run H4 is a clean clone through routing, continued in the same clone
   from the ECO with commit 93ac937.
 - The engine region (SG4, first half): its first attempt (run H1a) made
