@@ -106,4 +106,18 @@ At the 145 MHz grade:
 
 The change keeps every corner and mode of the 145 MHz grade met, with the
 same worst setup and hold as the base (run H4, section 3). The 137 MHz
-run, with DRC and LVS, started at 01:50.
+run, with DRC and LVS, started at 01:50 and had printed:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 280 s
+   PASS  electrical   19 of 19 items passed, 324 s
+   PASS  slack        39 of 39 items passed, 328 s
+   PASS  frozen       3 of 3 items passed, 451 s
+   FAIL  routing      4 of 6 items passed, 1119 s
+   PASS  lvs          26 of 26 items passed, 6983 s
+
+``routing`` fails on the base's four Metal2 spacing markers at the
+widened trunk stub (run H4, section 4) and on ``top_layer``; the ECO
+configuration has no pending list. LVS of the changed GDS passes.

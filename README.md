@@ -138,8 +138,8 @@ Open for release 1.2:
   antenna left (`runs/H4_eco_metal_trial.rst`). `frozen`, `equiv` and
   `slack` pass at both grades, and `antenna` and `electrical` at 7.30 ns;
   `routing` fails there on the base's spacing markers and the tool item
-  (the ECO configuration has no pending list). Its `rtl`, DRC and LVS were
-  still running when this was written.
+  (the ECO configuration has no pending list), and LVS passes (26 of 26).
+  Its `rtl` and DRC were still running when this was written.
 - Run H4 is a clean clone through routing, continued in the same clone
   from the ECO with commit 93ac937.
 - The engine region (SG4, first half): its first attempt (run H1a) made
