@@ -243,12 +243,21 @@ include flow/views.mk
 # RECORD=--record adds the run's figures to runs/signoff.csv
 RECORD ?=
 
-# The two grades' sign-off runs go one after the other, each with
-# SIGNOFF_THREADS. Side by side with seven threads each, run H4's two runs
-# and the strict antenna deck outgrew the 47 GB machine: each run's main
-# process held 9 GB and its rule decks up to 16 GB more, and the kernel
-# killed the 137 MHz run in its DRC.
-SIGNOFF_THREADS ?= 14
+# The two grades' sign-off runs overlap only in the first run's tail.
+# Side by side from the start with seven threads each, run H4's two runs and
+# the strict antenna deck outgrew the 47 GB machine (each run's main process
+# 9 GB, its DRC decks 1.2 to 4.9 GB each as klayout logged them, about 24 GB
+# together), and the kernel killed the 137 MHz run in its DRC. One after the
+# other they take over four hours, since each run's DRC ends with one
+# single-thread deck of about 100 minutes (run H4: 8,688 s beside the other
+# run) that holds under 5 GB. So the 145 MHz run starts first with
+# SIGNOFF_THREADS; the 137 MHz run starts SIGNOFF_STAGGER seconds later, once
+# SIGNOFF_FREE_GB are available, with SIGNOFF_THREADS_SECOND so that fewer of
+# its decks run at once. scripts/stagger_wait.sh only schedules.
+SIGNOFF_THREADS        ?= 14
+SIGNOFF_THREADS_SECOND ?= 7
+SIGNOFF_STAGGER        ?= 3600
+SIGNOFF_FREE_GB        ?= 26
 
 # The own checks that read a grade's constraints or its sign-off output:
 # $(1) the sign-off's output folder, $(2) the grade's core clock period
@@ -267,8 +276,11 @@ signoff: $(FINAL)/teesta_acq.gds
 	status=0; \
 	GDS=$(FINAL)/teesta_acq.gds WORK=$(BUILD)/antenna_strict \
 	    scripts/antenna_strict.sh > $(BUILD)/antenna_strict.log 2>&1 & strict=$$!; \
-	$(SIGNOFF_145) -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
-	$(SIGNOFF) -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
+	$(SIGNOFF_145) -j $(SIGNOFF_THREADS) $(RECORD) > $(BUILD)/signoff_145.log 2>&1 & first=$$!; \
+	scripts/stagger_wait.sh $$first $(SIGNOFF_STAGGER) $(SIGNOFF_FREE_GB) || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_THREADS_SECOND) $(RECORD) || status=1; \
+	wait $$first || status=1; \
+	cat $(BUILD)/signoff_145.log; \
 	$(MAKE) -j $(THREADS) views || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
 	    scripts/scan_shift.sh || status=1; \
