@@ -159,10 +159,17 @@ Open for release 1.2:
   driver, and the SPI clock mux) and on run G1's final database (the SPI
   clock mux and `core.sequencer.shared_divider.quotient[8]`); none on runs
   H3 and H4. The rule is unchanged.
-- The placement leaves some buffers far from their driver and loads
-  (run H4: `place16906`, 355 um; `place18837` drives 1,087 um to one
-  register); the ECO moves only those on setup paths within 0.20 ns of
-  failing. Why the placement stage leaves them there is not traced.
+- Stray buffers (`runs/H4_stray_buffers.rst`, counted by
+  `scripts/stray_buffers.py`). Run H4's placement leaves one buffer more
+  than 100 um outside the box of its driver and loads, `place16906`
+  (329 um), made by timing-driven global placement's own buffering and
+  left there while its fenced pins moved on (likely, not shown). The ECO
+  moves it. Not moved by any stage: eight hold delay cells on the
+  `smp_data` pad nets (325 to 774 um), which the column rule of
+  `join_fences` puts in the logic column about 1,000 um from their pads,
+  and five `wire*` buffers of the route stage's `repair_design` (230 to
+  328 um). A move of strays in the resize stage was tried on placement
+  only and is not in the flow.
 - On run H4's routed database, 17 SRAM data inputs of `grid_bank0` and
   `grid_bank2` were over their slew limit at slow (up to 0.986 ns against
   0.595 ns), each driven by a gate about 190 um away, and 9 read-register
