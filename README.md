@@ -414,18 +414,18 @@ bench at 6.90 ns), synthesis and the flow through global placement at
 nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
 check and the SRAM enable and clock gate check. On a clean clone of commit
-f02012a, `.ci/run` with an empty home passed in 33 minutes (1,962 s) with
-eight threads, while run H4's 145 MHz sign-off and the metal-only trial's
-sign-off shared the machine (on 8f53eaa, with a flow run of eight threads
-beside it: 1,442 s). The commits after f02012a change only documents and
-run records.
+441b531, `.ci/run` with an empty home passed in 37 minutes (2,206 s) with
+eight threads, while the release run's flow (eight threads) shared the
+machine (on f02012a, beside two sign-offs: 1,962 s; on 8f53eaa, beside a
+flow run: 1,442 s).
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
 judged on the sign-off's extraction at 6.90 ns, finish, gds), runs the
-whole sign-off of both grades one after the other (`SIGNOFF_THREADS`,
-fourteen threads each; side by side they outgrew the 47 GB machine in run
-H4), builds and checks the hand-off views (`make views`: GDS,
+whole sign-off of both grades (the 145 MHz run with fourteen threads, and
+the 137 MHz run with seven, started an hour later once 26 GB are free, so that
+the two runs' many-deck DRC stages overlap little; side by
+side from the start they outgrew the 47 GB machine in run H4), builds and checks the hand-off views (`make views`: GDS,
 LEF, netlists and SPEF shared, Liberty at three corners in both modes and
 SDC for each grade), and then runs the own checks: scan shift through all
 four chains, the four-state reset check, and for each grade
