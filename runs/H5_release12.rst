@@ -1,0 +1,76 @@
+.. ============================================================================
+.. H5_release12.rst
+.. Record of the release 1.2 run
+.. ============================================================================
+
+======================================
+Run H5: release 1.2, built at 6.90 ns
+======================================
+
+Run H5 is ``HOME=$(mktemp -d) make signoff RECORD=--record THREADS=8`` in
+a clean clone of commit 441b531, started at 04:49. That commit holds the
+flow of run H4 with the two fixes that run H4 found (``runs/H4_release12.rst``):
+the ECO moves a stray buffer on a near-failing path into the box of its
+pins (93ac937), and the finish stage places each widened trunk stub clear
+of other nets (f02012a). It also starts the 137 MHz sign-off an hour after
+the 145 MHz one, once 26 GB are free, with seven threads, where run H4 ran
+both side by side from the start and lost the 137 MHz run to the kernel's
+out-of-memory killer. Nothing else was run by hand in the clone.
+
+1. Up to the final database
+===========================
+
+Every stage database up to the fourth ECO round equals run H4's byte for
+byte (``cmp`` of ``4_place``, ``5_resize``, ``6_cts``, ``8_route``,
+``9_eco`` to ``9_eco3`` and the fourth round's trial database), so the
+figures of run H4's sections 1 and 2 stand for run H5: global route
++0.02 ns with 2 detoured nets after repair, routed -0.0759 ns through
+``place16906``, which the first round moved 355 um, and four rounds kept
+by the judge.
+
+.. table:: ECO rounds of run H5 on the sign-off's extraction, 145 MHz configuration
+
+   ==============================  ==========  ==========  ==========  ==========  ==========
+   Figure                          routed      round 1     round 2     round 3     round 4
+   ==============================  ==========  ==========  ==========  ==========  ==========
+   setup, func, slow               -0.0759     +0.1894     +0.1894     +0.1894     +0.1894
+   hold, func, fast                -0.0085     +0.0061     +0.0217     +0.0223     +0.0226
+   hold, scan, fast                -0.9837     +0.0060     +0.0217     +0.0223     +0.0232
+   judge                           -           keep        keep        keep        keep
+   ==============================  ==========  ==========  ==========  ==========  ==========
+
+The finish stage's report, which reads a SPEF of each corner, printed
++0.1870 ns of setup and +0.0229 ns of hold. Its widened stubs at the
+place of run H4's spacing fault now stand clear of other nets:
+
+.. code-block:: text
+
+   Trunk stub: clock_trunk_net_4 Metal2 at (1376.160 1283.520) widened 0.000 um to one side,
+       ends pulled back 0.000 and 0.100 um, 0.247 um from the nearest other net
+   Trunk stub: clock_trunk_net_4 Metal2 at (1377.120 1282.000) widened -0.100 um to one side,
+       ends pulled back 0.000 and 0.000 um, 0.235 um from the nearest other net
+
+The final ``.odb``, ``.def`` and ``.v`` equal those that the finish stage
+of f02012a wrote from run H4's fourth ECO database by hand in the tenth
+session (``runs/H4_release12.rst``, section 4), on which the trunk check
+passed and the sign-off's ``routing`` failed only ``top_layer``.
+
+.. table:: Run H5's stage times, eight threads (a CI run shared the machine up to 05:27)
+
+   ==========================  ========
+   Stage ends                  time
+   ==========================  ========
+   synthesis                   04:57
+   placement                   05:12
+   clock tree                  05:29
+   global route                05:39
+   detailed route              06:28
+   ECO rounds 1 to 4           07:03, 07:25, 07:45, 08:07
+   finish                      08:09
+   ==========================  ========
+
+2. Sign-off
+===========
+
+The GDS and both grades' whole sign-off were running when this section
+was last written.
