@@ -79,11 +79,16 @@ At the 137 MHz grade:
    PASS  frozen       3 of 3 items passed, 466 s
    FAIL  routing      5 of 6 items passed, 888 s
          fail top_layer: 44 nets above Metal5: clk on TopMetal2 at 2337.000 2650.000 um, ...
+   PASS  rtl          6 of 6 items passed, 1457 s
+   PASS  lvs          26 of 26 items passed, 3087 s
+   figures: wire_length_um=3.8432e+06 period_ns=7.3 setup_slack_ns=0.5853 hold_slack_ns=0.022897
+   SIGNOFF FAIL teesta_acq_eco (not signed off): 7 passed; failed: routing; not run: ...
 
 The change keeps every corner and mode met at both grades; the hold
-figure at 6.90 ns is 0.02 ps under the base's (+0.022917 ns). ``routing``
-fails only on the ``top_layer`` tool item: the ECO configurations have
-no pending list, and the spacing markers of the trial on run H4 are gone
-with the base's widened stub.
+figure is 0.02 ps under the base's (+0.022917 ns). LVS of the changed
+GDS passes. ``routing`` fails only on the ``top_layer`` tool item, the
+same 44 bond-pad pins as the release's pending rows: the ECO
+configurations have no pending list. The spacing markers of the trial on
+run H4 are gone with the base's widened stub.
 
-LVS, ``rtl`` and DRC were running when this section was last written.
+The DRC was running when this section was last written.
