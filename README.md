@@ -18,21 +18,21 @@ clock trunk from the `clk` pad along the north band and down the logic
 column; the routing is dimmed. `runs/teesta_acq_routed.png` is the same
 picture of run E4's database (release 1.0, without spares), and
 `runs/teesta_acq_units.png` (`make image_units`, run E4) colours the placed
-cells by unit. `runs/teesta_acq_H4_routed.png` is run H4's final database,
-release 1.2's run, which is not released.
+cells by unit. `runs/teesta_acq_H4_routed.png` is run H4's final database; the same
+command on run H5's final database, release 1.2's run, draws a picture
+equal to it byte for byte.
 
 ## Status
 
 The current release is **release 1.1** (137 MHz, 7.30 ns). **Release 1.2**,
 a 145 MHz grade (6.90 ns) signed off with the 137 MHz grade on one
 database built at 6.90 ns, is in progress and not released (section
-"Release 1.2"). Both releases so far end their whole sign-off in SIGNOFF
-OPEN with only the mutant bars and the `tool:` row of `routing:top_layer`
-open under `tb/pending`. Only SIGNOFF PASS is signed off. Release 1.2's
-run H4 met 6.90 ns and 7.30 ns at every corner on its final database, but
-its 137 MHz sign-off ran out of memory, and both grades' routing check
-and the 145 MHz run's DRC found a real Metal2 spacing fault at a widened
-trunk stub, since fixed in the flow and not yet rebuilt.
+"Release 1.2"). Its release run H5, a clean-clone `make signoff
+RECORD=--record` of commit 441b531, built the database and was running
+its sign-offs when this was written. Releases 1.0 and 1.1 end their whole
+sign-off in SIGNOFF OPEN with only the mutant bars and the `tool:` row of
+`routing:top_layer` open under `tb/pending`. Only SIGNOFF PASS is signed
+off.
 
 ## Release 1.2 (in progress)
 
@@ -43,60 +43,38 @@ and signs off one database built at 6.90 ns at both grades:
 (6.90 ns, with the locked limits of the grade). Releases 1.0 and 1.1 stay
 buildable from their own commits.
 
-**Run H4** (`runs/H4_release12.rst`) is `HOME=$(mktemp -d) make signoff
-RECORD=--record THREADS=8` in a clean clone of commit f7b4b82. Its routed
-database read -0.076 ns at 6.90 ns on the sign-off's extraction, through
-a buffer that the placement had left 355 um from its driver and load.
-The first ECO round upsized that buffer, the extraction read -0.195 ns,
-and the judge dropped the round; the second did the same. The make was
-stopped, the clone moved to commit 93ac937, which changes only the ECO
-stage (a buffer far outside the box of its pins on a near-failing path is
-moved into it), and the same command went on from the routed database's
-extraction. All four rounds were then kept.
+**Run H5** (`runs/H5_release12.rst`) is `HOME=$(mktemp -d) make signoff
+RECORD=--record THREADS=8` in a clean clone of commit 441b531, started at
+04:49. Every stage database up to the fourth ECO round equals that of
+run H4, the first release run, byte for byte, and its final database
+equals the finish stage of f02012a run on run H4's last ECO database. The
+ECO's figures on the sign-off's extraction at 6.90 ns are therefore run
+H4's: routed -0.0759 ns, through a placement buffer that the first round
+moved 355 um into the box of its pins, and after four kept rounds setup
++0.1894 ns, hold +0.0226 ns (func) and +0.0232 ns (scan) at fast. The
+finish stage's widened trunk stubs stand 0.235 um and more from other
+nets. The GDS was written at 08:48, and the 145 MHz sign-off started.
 
-On run H4's final database the whole sign-off's timing met both grades at
-every corner in both modes: setup **+0.1870 ns at 6.90 ns** and +0.5870 ns
-at 7.30 ns at slow, hold +0.0229 ns at fast in both modes. Release 1.2 is
-nevertheless **not released**:
+The 137 MHz sign-off starts an hour after the 145 MHz one, once 26 GB are
+free. With the metal-only trial's DRC and LVS (below) sharing the machine,
+it had not started at 10:00, so its result may come after this session's
+last commit; the README says where it stands.
 
-- The 137 MHz sign-off was killed by the kernel's out-of-memory killer
-  during its DRC, while both grades' runs and the strict antenna deck
-  shared the 47 GB machine. It gave no verdict. Of the 23 checks that it
-  had printed, 22 passed and routing was open.
-- Both grades' `routing` check fails on four real Metal2 spacing markers
-  between a trunk stub that the finish stage widened (`clock_trunk_net_4`)
-  and a via of `net5537`, 0.135 um apart against 0.21 um, besides the
-  `top_layer` tool row. The pending rows name only `top_layer`, but the
-  tool takes a whole check with a pending row as open, so the 145 MHz
-  run's OPEN would hide the markers.
-- The 145 MHz sign-off ended in **SIGNOFF FAIL** on `drc`: the kit's
-  rule M2.b (Metal2 space 0.21 um) at the same two places, (1377.41,
-  1283.10) and (1377.41, 1283.48) um. 25 checks passed, lvs, rtl, power,
-  ir, gatesim and slack among them; mutants and routing were open.
-
-On that database the corrected clock check passes in both modes at every
-corner at both grades: spread 0.540 ns at slow in func and in shift
-(releases 1.0 and 1.1: 0.940 and 0.923 ns in shift), insertion 2.712 ns.
-The floorplan check passes (utilization 51.8%, no hold delay cell shared
-between an SRAM input and other logic), and so do the strict antenna deck
-(worst 215.2 against 220), the views check at both grades, the scan shift
-through all four chains, the four-state reset check, the trunk check and
-electromigration at the 145 MHz grade (worst 53.3% of half the limit at
-1.25 times 181.03 mW). Electromigration could not be judged at 137 MHz,
-since the killed run wrote no report (`runs/H4_release12.rst`, section 6).
-
-Commit f02012a places each widened stub clear of other nets. Its finish
-stage on run H4's last ECO database passed the trunk check, and the
-sign-off's `routing` check on that database failed only `top_layer`. The
-same commit runs the two grades' sign-off one after the other. No final
-database of f02012a has been built or signed off.
+Run H4 (`runs/H4_release12.rst`, clean clone of f7b4b82 continued with
+93ac937 from the ECO) found the two faults that commit 441b531 mends: its
+137 MHz sign-off was killed by the kernel's out-of-memory killer with
+both grades side by side, and both grades' routing check and the 145 MHz
+DRC (SIGNOFF FAIL, M2.b) found a widened trunk stub 0.135 um from a via
+of another net. Its whole sign-off timing (setup +0.1870 ns at 6.90 ns
+and +0.5870 ns at 7.30 ns at slow, hold +0.0229 ns at fast) was taken on
+the same signal wiring as run H5's.
 
 What stands on the main line, each with its commit and the run that
 measured it:
 
 | Change | Commit | Result |
 |---|---|---|
-| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades' sign-off (one after the other since f02012a); `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
+| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades' sign-off (staggered since 441b531); `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
 | Hand-off views for both grades (SDC and twelve Liberty models per grade, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
 | Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections; both miss 0.6 ns in scan at slow |
 | Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | run H4's tree: 0.461 ns at slow in both modes (tree stage's estimate) |
@@ -108,11 +86,12 @@ measured it:
 | ECO: stray buffers on near-failing setup paths moved into the box of their pins before any repair | 93ac937 | run H4: routed -0.076 ns to +0.189 ns at 6.90 ns on the extraction |
 | Clock check ties its SPEF to the database (review V6) | 5a998f7 | passes on run G1 with its own extraction, fails with run H3's |
 | Metal-only ECO: an antenna left after the jumpers is routed again below the top signal layer | 8924e6d | trial on run H4's database: the new irq data pin net fell from 268.7 to under 200; no changed net breaks the rule (`runs/H4_eco_metal_trial.rst`) |
-| Widened trunk stubs keep the layer's spacing from other nets; the two sign-offs run one after the other | f02012a | on run H4's last ECO database: trunk check passes, `routing` fails only `top_layer` |
+| Widened trunk stubs keep the layer's spacing from other nets | f02012a | on run H4's last ECO database: trunk check passes, `routing` fails only `top_layer`; run H5's final database is the same |
+| The 137 MHz sign-off starts an hour after the 145 MHz one, once 26 GB are free, with seven threads (`scripts/stagger_wait.sh`) | 441b531 | run H5 |
 
 Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 `runs/H1_engine_region.rst`, `runs/H3_fixes_145.rst`,
-`runs/H4_release12.rst`):
+`runs/H4_release12.rst`, `runs/H5_release12.rst`):
 
 | Run | What | Setup, slow | Endpoints |
 |---|---|---|---|
@@ -125,23 +104,18 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 | H4 | flow of f7b4b82, global route | +0.02 ns | 0 (2 detoured nets) |
 | H4 | routed, sign-off extraction, before the ECO | -0.076 ns (hold -0.0085 ns func, -2.01 ns at the scan inputs) | 1 |
 | H4 | after four ECO rounds of 93ac937, sign-off extraction | +0.189 ns (hold +0.0226 ns) | 0 |
+| H5 | clean clone of 441b531: every stage up to the fourth ECO round equal to run H4's | +0.189 ns (hold +0.0226 ns) | 0 |
 
 Open for release 1.2:
 
-- The release run: a clean-clone `make signoff RECORD=--record` of a
-  commit with f02012a, both grades' whole sign-off on its database, the
-  own checks at both grades, the views, both `--release` checks and both
-  grades' rows in `runs/signoff.csv` (which still holds run G1's). Run
-  H4's own checks and views ran after its 145 MHz sign-off and are in its
-  record where they ended.
-- The metal-only trial on run H4's database built its GDS with no
-  antenna left (`runs/H4_eco_metal_trial.rst`). `frozen`, `equiv` and
-  `slack` pass at both grades, and `antenna` and `electrical` at 7.30 ns;
-  `routing` fails there on the base's spacing markers and the tool item
-  (the ECO configuration has no pending list), and LVS passes (26 of 26).
-  Its `rtl` and DRC were still running when this was written.
-- Run H4 is a clean clone through routing, continued in the same clone
-  from the ECO with commit 93ac937.
+- Run H5's sign-offs, the own checks at both grades, the views, both
+  `--release` checks and both grades' rows in `runs/signoff.csv` (which
+  still holds run G1's): running or not started when this was written.
+- The metal-only trial on run H5's final database
+  (`runs/H5_eco_metal_trial.rst`): `frozen`, `equiv` and `slack` pass at
+  both grades; `antenna`, `electrical`, `rtl` and `lvs` (26 of 26) pass
+  at 7.30 ns, and `routing` fails only on the `top_layer` tool item (the
+  ECO configurations have no pending list). Its DRC was running.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow. Without it, run H4 has 2 nets over twice their pin box after the
