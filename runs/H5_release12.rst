@@ -72,5 +72,31 @@ passed and the sign-off's ``routing`` failed only ``top_layer``.
 2. Sign-off
 ===========
 
-The GDS and both grades' whole sign-off were running when this section
-was last written.
+``make signoff`` wrote the GDS at 08:48 and started the 145 MHz
+sign-off with fourteen threads, and the strict antenna deck beside it.
+The 137 MHz sign-off waits at least an hour and then for 26 GB of free
+memory. The metal-only trial on this database (``runs/H5_eco_metal_trial.rst``)
+shared the machine with its own sign-off runs from 08:11.
+
+The GDS and both grades' sign-off were running when this section was
+last written.
+
+3. Own checks run by hand
+=========================
+
+The own checks that need only the final database were run by hand in the
+clone at 09:58, beside the sign-off, with the commands that ``make
+signoff`` runs after it and their own work folders:
+
+.. code-block:: text
+
+   TRUNK CHECK PASS: 5 trunk nets, 0 pin-access stubs over their pins, 11 inside patches
+   ok    utilization                51.8% of 4051200 um2 (78316 cells and macros)
+   ok    spare control reach        1038 cells of sequencer registers spi capture, farthest 98.7 um
+   ok    hold delays at SRAM inputs 436 delay cells, 0 reach an SRAM input and other logic
+   FLOORPLAN CHECK PASSED
+   SCAN PASS: 4 chains, 3290 shift cycles at 25 MHz
+   XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
+
+The floorplan check ran with the 145 MHz grade's period (6.90 ns). The
+clock check and electromigration need each grade's sign-off output.
