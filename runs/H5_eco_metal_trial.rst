@@ -91,4 +91,11 @@ same 44 bond-pad pins as the release's pending rows: the ECO
 configurations have no pending list. The spacing markers of the trial on
 run H4 are gone with the base's widened stub.
 
-The DRC was running when this section was last written.
+The DRC run was **stopped unfinished**, so the trial's DRC is not judged.
+It started at 08:11 with six threads, and its decks but one had ended by
+09:35; the last, ``extra0``, which takes one thread, was still running
+when the release run's 137 MHz sign-off started its own decks at 10:55.
+To keep the release run's two sign-offs clear of the out-of-memory killer,
+a watchdog stopped the trial's run and its tools whenever free memory
+fell under 7 GB; it did so at 10:59, 2 hours 48 minutes in. As with
+release 1.1's trial, the change's DRC is therefore open. Its LVS passes.
