@@ -115,7 +115,9 @@ Open for release 1.2:
   (`runs/H5_eco_metal_trial.rst`): `frozen`, `equiv` and `slack` pass at
   both grades; `antenna`, `electrical`, `rtl` and `lvs` (26 of 26) pass
   at 7.30 ns, and `routing` fails only on the `top_layer` tool item (the
-  ECO configurations have no pending list). Its DRC was running.
+  ECO configurations have no pending list). Its DRC run was stopped
+  unfinished after 2 hours 48 minutes, when the release run's 137 MHz
+  sign-off needed the memory, so the trial's DRC is not judged.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow. Without it, run H4 has 2 nets over twice their pin box after the
