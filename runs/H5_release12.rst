@@ -74,12 +74,60 @@ passed and the sign-off's ``routing`` failed only ``top_layer``.
 
 ``make signoff`` wrote the GDS at 08:48 and started the 145 MHz
 sign-off with fourteen threads, and the strict antenna deck beside it.
-The 137 MHz sign-off waits at least an hour and then for 26 GB of free
-memory. The metal-only trial on this database (``runs/H5_eco_metal_trial.rst``)
-shared the machine with its own sign-off runs from 08:11.
+The 137 MHz sign-off waited for the stagger and then for 26 GB of free
+memory, and started at 10:28 with seven threads:
 
-The GDS and both grades' sign-off were running when this section was
-last written.
+.. code-block:: text
+
+   stagger_wait.sh: 5982 s after the first run's start, 27 GB available: starting
+
+The metal-only trial's sign-off runs on this database
+(``runs/H5_eco_metal_trial.rst``) shared the machine from 08:11, which
+delayed that start; the trial's DRC was stopped at 10:59 when free memory
+fell under 7 GB. The largest processes were each run's main process
+(8.2 to 8.9 GB), the single-thread deck ``extra0`` (3.9 GB) and the other
+decks (1 to 3.6 GB each); the 145 MHz run held at most six decks at once.
+
+Every check but ``drc`` has ended in both runs, with the same result:
+
+.. code-block:: text
+
+   PASS  design, placement, bench, size, structure, crossings, antenna, grid,
+         coverage, parasitics, electrical (19 of 19), equiv, slack (39 of 39),
+         corners, macros, clocks, constrained, exceptions, sdc, gatesim,
+         power, rtl, ir, lvs (26 of 26)
+   OPEN  routing      5 of 6 items passed
+         fail top_layer: 44 nets above Metal5: clk on TopMetal2 at 2337.000 2650.000 um, ...
+   OPEN  mutants      0 of 2 items passed (25 of 30 and 13 of 20 caught)
+   N/A   lock, frozen, rebuilt
+
+``routing`` now fails only its ``top_layer`` tool item: run H4's four
+Metal2 spacing markers at the widened stub are gone. Worst slack of each
+mode and corner in the sign-off's own timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), in ns, equal to run
+H4's:
+
+.. table:: Run H5's final database, whole sign-off timing
+
+   ====================  ==========  ==========  ==========  ==========
+   Mode, corner          137 setup   137 hold    145 setup   145 hold
+   ====================  ==========  ==========  ==========  ==========
+   func, slow            +0.5870     +0.0765     +0.1870     +0.0765
+   func, typical         +3.1473     +0.0469     +2.7473     +0.0469
+   func, fast            +3.4142     +0.0229     +3.2142     +0.0229
+   scan, slow            +0.5853     +0.1860     +0.1853     +0.1860
+   scan, typical         +3.2571     +0.0875     +2.8571     +0.0875
+   scan, fast            +4.6256     +0.0229     +4.2256     +0.0229
+   ====================  ==========  ==========  ==========  ==========
+
+Static drop (``ir/VDD.log``, ``ir/VSS.log``): VDD 1.13% and VSS 0.86% at
+the 137 MHz grade's peak, VDD 1.20% and VSS 0.91% at the 145 MHz grade's,
+against 1.6%. The strict antenna deck passed (worst cumulative ratio
+215.2 on TopMetal2, bar 220).
+
+Both runs' DRC was running when this section was last written: the
+145 MHz run's single-thread deck from 09:15, the 137 MHz run's from
+10:55.
 
 3. Own checks run by hand
 =========================
