@@ -28,8 +28,10 @@ The current release is **release 1.1** (137 MHz, 7.30 ns). **Release 1.2**,
 a 145 MHz grade (6.90 ns) signed off with the 137 MHz grade on one
 database built at 6.90 ns, is in progress and not released (section
 "Release 1.2"). Its release run H5, a clean-clone `make signoff
-RECORD=--record` of commit 441b531, built the database and was running
-its sign-offs when this was written. Releases 1.0 and 1.1 end their whole
+RECORD=--record` of commit 441b531, built the database, and in both
+grades' sign-off every check but DRC ended with only the two rows of
+release 1.1 open; both DRC runs were still running at this session's
+last commit, so neither grade has a verdict yet. Releases 1.0 and 1.1 end their whole
 sign-off in SIGNOFF OPEN with only the mutant bars and the `tool:` row of
 `routing:top_layer` open under `tb/pending`. Only SIGNOFF PASS is signed
 off.
@@ -55,10 +57,28 @@ moved 355 um into the box of its pins, and after four kept rounds setup
 finish stage's widened trunk stubs stand 0.235 um and more from other
 nets. The GDS was written at 08:48, and the 145 MHz sign-off started.
 
-The 137 MHz sign-off starts an hour after the 145 MHz one, once 26 GB are
-free. With the metal-only trial's DRC and LVS (below) sharing the machine,
-it had not started at 10:00, so its result may come after this session's
-last commit; the README says where it stands.
+The 137 MHz sign-off started at 10:28, an hour and a half after the
+145 MHz one, once 26 GB were free. In both runs every check but `drc`
+ended as below, and both DRC runs were still in their single-thread deck
+at this session's last commit (`runs/H5_release12.rst`, section 2):
+
+| Check | 145 MHz grade (6.90 ns) | 137 MHz grade (7.30 ns) |
+|---|---|---|
+| Setup at slow, func and scan | +0.1870 and +0.1853 ns | +0.5870 and +0.5853 ns |
+| Hold at fast, func and scan | +0.0229 and +0.0229 ns | +0.0229 and +0.0229 ns |
+| `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
+| Static IR drop, VDD and VSS | 1.20% and 0.91% | 1.13% and 0.86% |
+| `lvs`, `rtl`, `equiv`, `gatesim`, `power`, `ir` and 18 more | pass | pass |
+| `routing` | open on the `top_layer` tool row only (5 of 6 items); run H4's spacing markers are gone | the same |
+| `mutants` | open, 25 of 30 and 13 of 20, as in release 1.1 | the same |
+| `drc` | running | running |
+| Verdict | none yet | none yet |
+
+The own checks that need only the final database passed, run by hand in
+the clone beside the sign-off: trunk, floorplan (51.8%, 436 SRAM input
+delay cells, none shared), scan shift (4 chains, 3,290 cycles) and
+four-state; the strict antenna deck passed in the make (215.2 against
+220).
 
 Run H4 (`runs/H4_release12.rst`, clean clone of f7b4b82 continued with
 93ac937 from the ECO) found the two faults that commit 441b531 mends: its
@@ -108,9 +128,10 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 
 Open for release 1.2:
 
-- Run H5's sign-offs, the own checks at both grades, the views, both
-  `--release` checks and both grades' rows in `runs/signoff.csv` (which
-  still holds run G1's): running or not started when this was written.
+- Run H5's two DRC runs and so both verdicts; the clock check and
+  electromigration at both grades and the views, which `make signoff`
+  runs after the sign-offs; both `--release` checks; both grades' rows in
+  `runs/signoff.csv` (which still holds run G1's).
 - The metal-only trial on run H5's final database
   (`runs/H5_eco_metal_trial.rst`): `frozen`, `equiv` and `slack` pass at
   both grades; `antenna`, `electrical`, `rtl` and `lvs` (26 of 26) pass
