@@ -125,9 +125,22 @@ the 137 MHz grade's peak, VDD 1.20% and VSS 0.91% at the 145 MHz grade's,
 against 1.6%. The strict antenna deck passed (worst cumulative ratio
 215.2 on TopMetal2, bar 220).
 
-Both runs' DRC was running when this section was last written: the
-145 MHz run's single-thread deck from 09:15, the 137 MHz run's from
-10:55.
+The **145 MHz run ended in SIGNOFF OPEN** after 11,024 s, with DRC
+clean and open only the two pending rows of release 1.1:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11024 s
+         note: not counted: 865 markers inside black boxes, where a bond pad meets its I/O cell
+   SIGNOFF OPEN teesta_acq_145 (not signed off): 26 passed; open: mutants, routing;
+         not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... wire_length_um=3.8425e+06 power_mw=182.22 period_ns=6.9
+         setup_slack_ns=0.1853 hold_slack_ns=0.022898 ...
+
+Its figures were written to the clone's ``runs/signoff.csv`` and copied
+to the main line. The 137 MHz run's DRC, in its single-thread deck since
+10:55, had not ended at this session's last commit, so that grade has no
+verdict yet and its rows in ``runs/signoff.csv`` are still run G1's.
 
 3. Own checks run by hand
 =========================
@@ -146,5 +159,23 @@ signoff`` runs after it and their own work folders:
    SCAN PASS: 4 chains, 3290 shift cycles at 25 MHz
    XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
 
-The floorplan check ran with the 145 MHz grade's period (6.90 ns). The
-clock check and electromigration need each grade's sign-off output.
+The floorplan check ran with the 145 MHz grade's period (6.90 ns). Once
+the 145 MHz run had ended, its clock check and electromigration were run
+by hand in the same way, from that run's extraction and currents:
+
+.. code-block:: text
+
+   CLOCK func slow insertion 2.712 ns spread 0.540 ns
+   CLOCK func typical insertion 1.787 ns spread 0.373 ns
+   CLOCK func fast insertion 1.263 ns spread 0.271 ns
+   CLOCK scan slow insertion 2.712 ns spread 0.540 ns
+   CLOCK scan typical insertion 1.787 ns spread 0.373 ns
+   CLOCK scan fast insertion 1.263 ns spread 0.279 ns
+   CLOCK CHECK PASS
+   Limits at 1.25 times the current of 181.03 mW against 0.5 of .../sg13g2_tech.lef
+     Metal1      53.3%    0.0939     0.440  VDD Metal1 0.44 um wide, (1402.24 1281.42) to (1402.96 1281.42)
+   EM CHECK PASS: 2 supply nets
+
+The clock check and electromigration at the 137 MHz grade, and the views,
+were not run: they need the 137 MHz run's output, and ``make signoff``
+runs them after it.

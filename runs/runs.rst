@@ -97,6 +97,7 @@ the stage does not give.
    H5    441b531     global rt   +0.02       0.0         +0.03      0         -    52% of 2,015    H5_release12
    H5    441b531     detail rt   -0.076      -0.076      -0.0085    -         0    -               H5_release12
    H5    441b531     ECO 4       +0.189      0.0         +0.0226    -         0    51.8% of 2,015  H5_release12
+   H5    441b531     final       +0.187      0.0         +0.0229    -         2    51.8% of 2,015  H5_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -116,6 +117,7 @@ sign-off, whose DRC found the two M2.b markers at a widened trunk stub.
 Run H5 is the release run of release 1.2, a clean clone of commit 441b531
 with ``make signoff RECORD=--record``. Every stage database up to the
 fourth ECO round equals run H4's byte for byte, and so do its figures.
+Its final row is the 145 MHz grade's whole sign-off, SIGNOFF OPEN.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.

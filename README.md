@@ -28,10 +28,12 @@ The current release is **release 1.1** (137 MHz, 7.30 ns). **Release 1.2**,
 a 145 MHz grade (6.90 ns) signed off with the 137 MHz grade on one
 database built at 6.90 ns, is in progress and not released (section
 "Release 1.2"). Its release run H5, a clean-clone `make signoff
-RECORD=--record` of commit 441b531, built the database, and in both
-grades' sign-off every check but DRC ended with only the two rows of
-release 1.1 open; both DRC runs were still running at this session's
-last commit, so neither grade has a verdict yet. Releases 1.0 and 1.1 end their whole
+RECORD=--record` of commit 441b531, built the database. The **145 MHz
+grade's whole sign-off ended in SIGNOFF OPEN** with only the two rows of
+release 1.1 open (mutants and the `routing` tool row), DRC and LVS clean.
+The 137 MHz grade's sign-off had passed every check but DRC, with the
+same two rows open, and its DRC was still running at this session's last
+commit, so that grade has no verdict yet. Releases 1.0 and 1.1 end their whole
 sign-off in SIGNOFF OPEN with only the mutant bars and the `tool:` row of
 `routing:top_layer` open under `tb/pending`. Only SIGNOFF PASS is signed
 off.
@@ -58,9 +60,8 @@ finish stage's widened trunk stubs stand 0.235 um and more from other
 nets. The GDS was written at 08:48, and the 145 MHz sign-off started.
 
 The 137 MHz sign-off started at 10:28, an hour and a half after the
-145 MHz one, once 26 GB were free. In both runs every check but `drc`
-ended as below, and both DRC runs were still in their single-thread deck
-at this session's last commit (`runs/H5_release12.rst`, section 2):
+145 MHz one, once 26 GB were free. The results at this session's last
+commit (`runs/H5_release12.rst`, section 2):
 
 | Check | 145 MHz grade (6.90 ns) | 137 MHz grade (7.30 ns) |
 |---|---|---|
@@ -69,10 +70,13 @@ at this session's last commit (`runs/H5_release12.rst`, section 2):
 | `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
 | Static IR drop, VDD and VSS | 1.20% and 0.91% | 1.13% and 0.86% |
 | `lvs`, `rtl`, `equiv`, `gatesim`, `power`, `ir` and 18 more | pass | pass |
+| Clock check, by hand (spread and insertion at slow) | passes: 0.540 ns in func and in scan, 2.712 ns | not run |
+| Electromigration, by hand | passes: 53.3% of half the limit at 1.25 x 181.03 mW | not run |
 | `routing` | open on the `top_layer` tool row only (5 of 6 items); run H4's spacing markers are gone | the same |
 | `mutants` | open, 25 of 30 and 13 of 20, as in release 1.1 | the same |
-| `drc` | running | running |
-| Verdict | none yet | none yet |
+| `drc` | passes (3 of 3) | running in its single-thread deck since 10:55 |
+| Verdict | **SIGNOFF OPEN**: 26 passed; open mutants and routing; 11,024 s | none yet |
+| `runs/signoff.csv` | run H5's figures (power 182.22 mW) | still run G1's |
 
 The own checks that need only the final database passed, run by hand in
 the clone beside the sign-off: trunk, floorplan (51.8%, 436 SRAM input
@@ -128,10 +132,10 @@ Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
 
 Open for release 1.2:
 
-- Run H5's two DRC runs and so both verdicts; the clock check and
-  electromigration at both grades and the views, which `make signoff`
-  runs after the sign-offs; both `--release` checks; both grades' rows in
-  `runs/signoff.csv` (which still holds run G1's).
+- Run H5's 137 MHz DRC and so that grade's verdict, its clock check and
+  electromigration, and the views, which `make signoff` runs after the
+  sign-offs; both `--release` checks; the 137 MHz grade's rows in
+  `runs/signoff.csv` (still run G1's).
 - The metal-only trial on run H5's final database
   (`runs/H5_eco_metal_trial.rst`): `frozen`, `equiv` and `slack` pass at
   both grades; `antenna`, `electrical`, `rtl` and `lvs` (26 of 26) pass
