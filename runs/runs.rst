@@ -97,7 +97,7 @@ the stage does not give.
    H5    441b531     global rt   +0.02       0.0         +0.03      0         -    52% of 2,015    H5_release12
    H5    441b531     detail rt   -0.076      -0.076      -0.0085    -         0    -               H5_release12
    H5    441b531     ECO 4       +0.189      0.0         +0.0226    -         0    51.8% of 2,015  H5_release12
-   H5    441b531     final       +0.187      0.0         +0.0229    -         2    51.8% of 2,015  H5_release12
+   H5    441b531     final       +0.187      0.0         +0.0229    -         0    51.8% of 2,015  H5_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
