@@ -15,7 +15,9 @@ pins (93ac937), and the finish stage places each widened trunk stub clear
 of other nets (f02012a). It also starts the 137 MHz sign-off an hour after
 the 145 MHz one, once 26 GB are free, with seven threads, where run H4 ran
 both side by side from the start and lost the 137 MHz run to the kernel's
-out-of-memory killer. Nothing else was run by hand in the clone.
+out-of-memory killer. The make ran unattended; the own checks of
+section 3 and the layout picture were run by hand in the clone beside it,
+in work folders of their own, and read only its outputs.
 
 1. Up to the final database
 ===========================
