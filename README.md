@@ -418,7 +418,9 @@ check and the SRAM enable and clock gate check. On a clean clone of commit
 441b531, `.ci/run` with an empty home passed in 37 minutes (2,206 s) with
 eight threads, while the release run's flow (eight threads) shared the
 machine (on f02012a, beside two sign-offs: 1,962 s; on 8f53eaa, beside a
-flow run: 1,442 s).
+flow run: 1,442 s). The commits after 441b531 change only documents, run
+records, `runs/signoff.csv` and `scripts/stray_buffers.py`, which CI does
+not run.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
