@@ -65,9 +65,16 @@ set_input_delay -clock smp_clk -min 1.0 $sample_inputs
 # SPI
 # -----------------------------------------------------------------------------
 
-set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay  -clock spi_sck -max 16.0 $spi_inputs
-set_input_delay  -clock spi_sck -min  0.0 $spi_inputs
+# Both input budgets count from the rising edge of spi_sck. The host is a
+# mode 0 controller and changes spi_mosi on the falling edge, 20 ns after the
+# rising edge, so with its 16 ns of board delay spi_mosi moves 20 to 36 ns
+# after the rising edge and reaches the sampling edge 4 ns early.
+# spi_cs_n falls at least 20 ns before the first rising edge of a frame and
+# rises at least 20 ns after the last, so it moves 20 ns after a rising edge.
+set_input_delay  -clock spi_sck -max 36.0 [get_ports spi_mosi]
+set_input_delay  -clock spi_sck -min 20.0 [get_ports spi_mosi]
+set_input_delay  -clock spi_sck -max 20.0 [get_ports spi_cs_n]
+set_input_delay  -clock spi_sck -min 20.0 [get_ports spi_cs_n]
 set_output_delay -clock spi_sck -max 18.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 
@@ -90,10 +97,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to 
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
 # The chip-select level is also synchronized into the core, to arm the frame
-# reset flag. The bound starts at the port and therefore holds the input
-# delay, giving 16 ns of SPI board budget plus one core period
-# (16.00 + 7.30 = 23.30 ns at 137 MHz, 16.00 + 6.90 = 22.90 ns at 145 MHz).
-set_max_delay [expr {16.00 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+# reset flag. The bound starts at the port and therefore holds the 20 ns
+# input delay from the rising edge, plus one core period on chip
+# (20.00 + 7.30 = 27.30 ns at 137 MHz, 20.00 + 6.90 = 26.90 ns at 145 MHz).
+set_max_delay [expr {20.00 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
 # Answers and read words are held stable while their toggle crosses to SPI

@@ -88,6 +88,7 @@ module register_file (
     logic        start_accepted;
     logic        irq_enable;
     logic        done_flag;
+    logic        busy_held;
     logic        window_valid;
     logic        window_pending;
     logic        window_queued;
@@ -141,7 +142,12 @@ module register_file (
     // Read answer
     // ------------------------------------------------------------------------
 
-    assign status = {capture_free, overrun, zero_energy, edge_row, flat_peak, saturated, zoom, done_flag, busy};
+    // The sequencer drops busy as it pulses finish, and done_flag rises a
+    // cycle later. BUSY holds through that cycle, so it falls in the cycle in
+    // which DONE rises and no start is taken between them.
+    assign busy_held = busy | finish;
+
+    assign status = {capture_free, overrun, zero_energy, edge_row, flat_peak, saturated, zoom, done_flag, busy_held};
 
     always_comb begin
         case (read_address_held)
@@ -183,7 +189,7 @@ module register_file (
 
     assign control_write  = write_strobe && write_address_held == ADDRESS_CONTROL;
     assign window_write   = write_strobe && write_address_held == ADDRESS_GRID_WINDOW;
-    assign start_accepted = control_write && write_data_held[0] && !write_data_held[1] && !busy && !clear;
+    assign start_accepted = control_write && write_data_held[0] && !write_data_held[1] && !busy_held && !clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

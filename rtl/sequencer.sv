@@ -331,8 +331,10 @@ module sequencer (
                     end
                 end
 
+                // Capture clears its full flags at the end of the cycle in
+                // which capture_start is high, so the flags are read only after.
                 WAIT_BUFFER: begin
-                    if (buffer_full[buffer]) begin
+                    if (buffer_full[buffer] && !capture_start) begin
                         state <= FORWARD;
                     end
                 end

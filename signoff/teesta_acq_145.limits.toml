@@ -21,9 +21,9 @@ density = true
 
 # Crossings are bounded by one core clock period of this grade. The
 # chip-select level is the one asynchronous input bounded from its port,
-# so its bound adds the 16 ns SPI board budget to the period.
+# so its bound adds its 20 ns budget to the period.
 [timing]
-max_delay_ns = 22.90
+max_delay_ns = 26.90
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -71,17 +71,22 @@ modes    = ["func"]
 input_ns = [1.0, 4.0]
 driver   = "sg13g2_buf_4"
 
-# SPI
+# SPI. The host changes spi_mosi on falling edges (mode 0), half a period
+# after the rising edge from which the budget counts, so its 16 ns board
+# delay is 20 + 16 ns from that edge, and it changes no earlier than 20 ns.
 [[timing.port]]
 name     = "spi_mosi"
 modes    = ["func"]
-input_ns = [0.0, 16.0]
+input_ns = [20.0, 36.0]
 driver   = "sg13g2_buf_4"
 
+# spi_cs_n falls at least 20 ns before the first rising edge of a frame
+# and rises at least 20 ns after the last, so it moves 20 ns after the
+# rising edge before it.
 [[timing.port]]
 name     = "spi_cs_n"
 modes    = ["func"]
-input_ns = [0.0, 16.0]
+input_ns = [20.0, 20.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
