@@ -65,13 +65,18 @@ ci:
 # their content changes, so a new date alone redoes nothing
 STAMPS := $(BUILD)/stamps
 
+# Of a design file only the fields that the flow reads count (its bench,
+# specification and model are the sign-off's), so a new bench run redoes
+# no stage.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $^ | sha256sum > $@.new
+	@set -o pipefail; { for f in $^; do case $$f in \
+	    *.json) python3 scripts/flow_fields.py $$f | sha256sum | sed "s|-$$|$$f|" || exit 1 ;; \
+	    *) sha256sum $$f || exit 1 ;; esac; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth.sha: design.json $(FLOW_DESIGN) $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk
+$(STAMPS)/synth.sha: design.json $(FLOW_DESIGN) scripts/flow_fields.py $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk
 	$(stamp)
 
 $(STAMPS)/floorplan.sha: flow/settings.tcl flow/scripts/setup.tcl flow/scripts/floorplan.tcl flow/scripts/fences.tcl
