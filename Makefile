@@ -264,6 +264,11 @@ SIGNOFF_THREADS_SECOND ?= 7
 SIGNOFF_STAGGER        ?= 3600
 SIGNOFF_FREE_GB        ?= 26
 
+# The views and the checks of the 145 MHz grade run as soon as its sign-off
+# ends, beside the 137 MHz run's single-thread deck, with few threads. The
+# views take that run's extraction, which is of the same layout.
+VIEWS_THREADS ?= 4
+
 # The own checks that read a grade's constraints or its sign-off output:
 # $(1) the sign-off's output folder, $(2) the grade's core clock period
 define grade_checks
@@ -283,16 +288,18 @@ signoff: $(FINAL)/teesta_acq.gds
 	    scripts/antenna_strict.sh > $(BUILD)/antenna_strict.log 2>&1 & strict=$$!; \
 	$(SIGNOFF_145) -j $(SIGNOFF_THREADS) $(RECORD) > $(BUILD)/signoff_145.log 2>&1 & first=$$!; \
 	scripts/stagger_wait.sh $$first $(SIGNOFF_STAGGER) $(SIGNOFF_FREE_GB) || status=1; \
-	$(SIGNOFF) -j $(SIGNOFF_THREADS_SECOND) $(RECORD) || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_THREADS_SECOND) $(RECORD) > $(BUILD)/signoff_137.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	cat $(BUILD)/signoff_145.log; \
-	$(MAKE) -j $(THREADS) views || status=1; \
+	$(MAKE) -j $(VIEWS_THREADS) views VIEWS_PARASITICS=$(SIGNOFF_OUT_145)/parasitics || status=1; \
 	DATABASE=$(FINAL)/teesta_acq.odb PLACE_LOG=$(PNR)/4_place.log WORK=$(BUILD)/scan_shift_final \
 	    scripts/scan_shift.sh || status=1; \
 	WORK=$(BUILD)/xcheck scripts/xcheck.sh || status=1; \
-	$(call grade_checks,$(SIGNOFF_OUT),$(CORE_PERIOD_137)) \
 	$(call grade_checks,$(SIGNOFF_OUT_145),$(CORE_PERIOD_NS)) \
 	DATABASE=$(FINAL)/teesta_acq.odb $(OPENROAD) scripts/trunk_check.tcl || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff_137.log; \
+	$(call grade_checks,$(SIGNOFF_OUT),$(CORE_PERIOD_137)) \
 	wait $$strict || status=1; \
 	tail -n 40 $(BUILD)/antenna_strict.log; \
 	exit $$status
