@@ -23,7 +23,7 @@ The chip has 44 signal pads. Inputs use ``sg13g2_IOPadIn`` and outputs
    ``smp_clk``      in     (clock)     sample port clock, 100 MHz
    ``smp_valid``    in     smp_clk     beat valid
    ``smp_data``     in     smp_clk     24-bit beat, I in [23:12], Q in [11:0]
-   ``spi_sck``      in     (clock)     SPI clock, 25 MHz, mode 0
+   ``spi_sck``      in     (clock)     SPI clock, mode 0, 25 MHz or slower
    ``spi_cs_n``     in     spi_sck     SPI chip select, active low
    ``spi_mosi``     in     spi_sck     SPI data in
    ``spi_miso``     out    spi_sck     SPI data out
@@ -43,11 +43,13 @@ release of ``rst_n``.
 2. SPI protocol
 ===============
 
-The chip is an SPI target in mode 0. ``spi_mosi`` is sampled on the rising
-edge of ``spi_sck``. ``spi_miso`` is launched on the rising edge of
-``spi_sck`` and is sampled by the host on the next rising edge. The host
-changes ``spi_mosi`` on falling edges. A frame starts when ``spi_cs_n``
-falls and ends when it rises. Bits are sent most significant first.
+The chip is an SPI target in mode 0. ``spi_sck`` runs at 25 MHz or slower,
+with every half period at least 20 ns, and may pause between edges.
+``spi_mosi`` is sampled on the rising edge of ``spi_sck``. ``spi_miso`` is
+launched on the rising edge of ``spi_sck`` and is sampled by the host on the
+next rising edge. The host changes ``spi_mosi`` on falling edges. A frame
+starts when ``spi_cs_n`` falls and ends when it rises. Bits are sent most
+significant first.
 
 The first byte of a frame is the command: bit 7 is 1 for a read and 0 for a
 write, and bits 6:0 are the register address.
@@ -57,14 +59,13 @@ write, and bits 6:0 are the register address.
   nothing, and bits after the 40th are ignored.
 - Read frame: the command, one dummy byte, then four data bytes on
   ``spi_miso``. The bit sampled by the host at rising edge 16 + j of the
-  frame (edges counted from 0) is data bit 31 - j. ``spi_miso`` is low at
-  every other time.
+  frame (the first rising edge is edge 0) is data bit 31 - j. ``spi_miso``
+  is low at every other time.
 
-``spi_cs_n`` must fall at least 20 ns (half an ``spi_sck`` period) before
-the first rising edge, and may rise 20 ns after the last one. Let rising
-edge 0 be the first rising edge of the frame. The register value
-of a read is taken between rising edges 8 and 15, after the command byte is
-complete.
+``spi_cs_n`` must fall at least 20 ns before the first rising edge of a
+frame and rise at least 20 ns after the last one. The register value of a
+read is taken within five core clock cycles after rising edge 7, which
+completes the command byte.
 
 3. Registers
 ============
@@ -103,10 +104,9 @@ A segment count of 0 means 256. ``RESULT_DOPPLER`` holds the low 16 bits
 of the Doppler, so ``DOPPLER_BASE`` must lie between -12 and 4, which keeps
 every row and the result within 16 bins. ``GRID_SATURATED`` is a guard that
 valid input never sets, since a power is at most 2^23 and 256 segments sum
-to at most 2^31. ``DROPPED_PAIRS`` and ``BROKEN_BURSTS``
-stop at 65535 and clear at each start command. Writes to ``SEGMENTS``,
-``DOPPLER_BASE`` and ``PRODUCT_SHIFT`` take effect at the next start
-command, since the sequencer copies them when it starts.
+to at most 2^31. ``DROPPED_PAIRS`` and ``BROKEN_BURSTS`` stop at 65535.
+Writes to ``SEGMENTS``, ``DOPPLER_BASE`` and ``PRODUCT_SHIFT`` take effect
+at the next start command, since the sequencer copies them when it starts.
 
 .. table:: STATUS fields
 
@@ -129,9 +129,15 @@ command, since the sequencer copies them when it starts.
 
 The host writes ``SEGMENTS``, ``DOPPLER_BASE`` and ``PRODUCT_SHIFT``, then
 writes ``CONTROL`` with START set. Capture begins with the next pair. After
-the coarse pass and the zoom pass the results are loaded, BUSY falls and
-DONE rises. ``done`` follows DONE and ``irq`` is DONE and IRQ_ENABLE. DONE
-is cleared by DONE_CLEAR or by the next START.
+the coarse pass and the zoom pass the results are loaded, and BUSY falls in
+the core cycle in which DONE rises. ``done`` follows DONE and ``irq`` is
+DONE and IRQ_ENABLE. DONE is cleared by DONE_CLEAR or by the next START.
+
+A start command and the soft reset clear the result registers,
+``COARSE_CYCLES``, ``DROP_COUNTS``, and the STATUS bits GRID_SATURATED,
+FLAT_PEAK, EDGE_ROW, ZERO_ENERGY and SAMPLE_OVERRUN. While BUSY is set the
+results may read zero or partly loaded. They are complete once DONE rises,
+and stay so until the next start command or soft reset.
 
 A grid read is posted. Writing ``GRID_WINDOW`` clears VALID and starts a read
 of the addressed cell at the next idle cycle of its grid bank. When the read
@@ -148,7 +154,7 @@ listed below.
    ===========================================  =====================================================
    Case                                         Outcome
    ===========================================  =====================================================
-   START while BUSY                             ignored
+   START while BUSY or in the completion cycle  ignored (STATUS shows BUSY in that cycle)
    START and SOFT_RESET in one write            the soft reset wins, nothing starts
    DONE_CLEAR and START in one write            the acquisition starts, DONE is clear
    configuration write while BUSY               stored, used from the next START

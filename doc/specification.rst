@@ -42,12 +42,16 @@ exactly two consecutive cycles. The first beat carries the reference
 sample, the second the composite sample. Each beat holds a 12-bit two's
 complement I in ``smp_data[23:12]`` and Q in ``smp_data[11:0]``.
 
-Pairs arrive at 6 Msps at most, so pair starts are at least 16 ``smp_clk``
-cycles apart. A pair starts only on a beat whose previous cycle had
-``smp_valid`` low. The register that holds the previous ``smp_valid`` resets
-to one, so a burst that is under way when a reset ends is skipped. A burst
-of one beat or of three or more beats is dropped whole and counted in
-``BROKEN_BURSTS``.
+Pair starts are at least 16 ``smp_clk`` cycles apart (6.25 Msps at
+100 MHz), which covers the rated 6 Msps. A pair starts only on a beat whose
+previous cycle had ``smp_valid`` low. The register that holds the previous
+``smp_valid`` resets to one, so a burst that is under way when a reset ends
+is skipped. A burst of one beat or of three or more beats is dropped whole
+and counted in ``BROKEN_BURSTS``. Broken bursts may come at any spacing, and
+each is counted.
+
+``smp_clk`` may stop, or start only after the release of ``rst_n``, while no
+acquisition runs.
 
 2.2 Capture buffers
 -------------------
@@ -303,15 +307,16 @@ synchronizer on ``spi_cs_n``. The SPI frame logic is held in reset while
 clears only while ``spi_cs_n`` is high, so a frame under way when ``rst_n``
 ends is ignored.
 
-The soft reset (``CONTROL.SOFT_RESET``) stops an acquisition, clears capture,
-the datapath, the grid state and the result registers, and reaches the sample
-receiver through a synchronizer. Configuration registers keep their values.
-``SAMPLE_OVERRUN``, ``DROPPED_PAIRS`` and ``BROKEN_BURSTS`` clear at a
-start command and at the soft reset. ``DROPPED_PAIRS`` counts only while an
-acquisition runs, and ``BROKEN_BURSTS`` counts at any time. A burst skipped
-at a reset release is not counted. The soft reset abandons a pending grid
-read but leaves DONE, IRQ_ENABLE, ``GRID_WINDOW`` and ``GRID_DATA`` as they
-are.
+The soft reset (``CONTROL.SOFT_RESET``) stops an acquisition, clears
+capture, the datapath and the result registers, and reaches the sample
+receiver through a synchronizer while ``smp_clk`` runs. Configuration registers keep their values.
+No reset clears the grid memory. A cell keeps its value until an acquisition
+writes it. ``SAMPLE_OVERRUN``, ``DROPPED_PAIRS`` and ``BROKEN_BURSTS`` clear
+at a start command and at the soft reset. ``DROPPED_PAIRS`` counts only
+while an acquisition runs, and ``BROKEN_BURSTS`` counts at any time. A burst
+skipped at a reset release is not counted. The soft reset abandons a pending
+grid read but leaves DONE, IRQ_ENABLE, ``GRID_WINDOW`` and ``GRID_DATA`` as
+they are.
 
 No port accepts a transfer while the logic behind it is in reset: sample
 beats are ignored, and SPI frames return zeros and write nothing.
