@@ -36,7 +36,7 @@ UNMATCHED := 'STA-(0349|0351|0361|0363|0366)'
 
 .DELETE_ON_ERROR:
 
-.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff antenna_strict early check_floorplan image image_routed image_units scan_shift xcheck enable_check clean
+.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff antenna_strict early check_floorplan image image_routed image_units scan_shift xcheck enable_check bench_runs clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -56,6 +56,7 @@ ci:
 	$(MAKE) scan_shift
 	$(MAKE) xcheck
 	$(MAKE) enable_check
+	$(MAKE) bench_runs
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -326,6 +327,9 @@ xcheck: design.json $(wildcard rtl/*.sv)
 
 enable_check: design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 	WORK=$(BUILD)/enable_check THREADS=$(THREADS) tests/enable_check.sh
+
+bench_runs: design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	WORK=$(BUILD)/bench_runs THREADS=$(THREADS) tests/bench_runs.sh
 
 # A placed DEF has no routing to show, so its picture is drawn by unit
 image: $(PNR)/4_place.odb

@@ -51,7 +51,8 @@ The bench sends a segment only while ``STATUS.CAPTURE_FREE`` is set, so the
 segments of a stream are processed in order and none is dropped. The model
 therefore takes segments 0 to N - 1 of the stream for the coarse pass and
 the next ``ZOOM_SEGMENTS`` for the zoom pass, and every stream holds exactly
-those segments. Drops on a continuous stream are tested by the bench from
+those segments, but ``leftover_0``, which holds one segment more that no
+pass takes. Drops on a continuous stream are tested by the bench from
 the segment grid alone and need no model.
 
 3. Map checks

@@ -51,6 +51,26 @@ The twelve runs take 12 to 17 s together in Verilator. The source sends a
 segment only while ``STATUS.CAPTURE_FREE`` is set, so the model knows
 exactly which pairs form each processed segment.
 
+The sign-off bench holds twelve runs at most, so the two runs below, of the
+same testbench, are built and run by ``tests/bench_runs.sh`` (``make
+bench_runs``, in CI) at 7.30 and 6.90 ns.
+
+.. table:: Runs outside the sign-off bench
+
+   ==================  ========================================================
+   Run                 Content
+   ==================  ========================================================
+   ``leftover``        a full capture segment left unprocessed in buffer 0 at
+                       done, from a source that waits for CAPTURE_FREE and from
+                       one that runs freely at 6 Msps, then a new start whose
+                       results must be the model's for the first 256 and the
+                       next 256 pairs after it
+   ``start_race``      START written across the completion in 16 steps of one
+                       core cycle; each outcome ignored (BUSY clear, DONE set)
+                       or started (BUSY set, DONE clear), ``done`` and ``irq``
+                       rising once for each acquisition that ends
+   ==================  ========================================================
+
 2. Own checks
 =============
 
@@ -79,6 +99,10 @@ does not measure. Each was seen to fail once on a bad input.
                                                                    composite spectrum always
                                                                    enabled, the product gate's test
                                                                    pin inverted (12 of 12 fail)
+   leftover segment and START   ``make bench_runs``                the sequencer and register file
+   across the completion                                           before the mend (``leftover``:
+                                                                   68 mismatches, ``start_race``:
+                                                                   2), at both periods
    detection equal to its       ``tests/detect_equivalence.sh``    ``>`` for ``>=`` in the compare
    release 1.1 revision, 24                                        (step 9), the clamp removed
    steps from reset (bounded)                                      (step 6)

@@ -43,6 +43,7 @@ class Case:
     clamps:        bool = False
     linear:        bool = True
     truth:         bool = True
+    trailing:      int  = 0
 
 
 def polar(magnitude, degrees):
@@ -63,6 +64,8 @@ CASES = [
     Case("continuous_2", 111, 2, 1, -4, 0, 192.00,  0.00, polar(0.90,   60), 700,   0, "paired"),
     Case("full_scale",   112, 3, 1, -4, 0,  37.00,  0.00, polar(1.00,    0), 2047,  0, "square", True, False, False),
     Case("zero_energy",  113, 1, 1, -4, 0,  50.00,  0.00, polar(0.00,    0), 0,   400, "tones", False, True, False),
+    Case("leftover_0",   114, 1, 1, -3, 1,  70.00,  0.80, polar(0.60,   50), 700,  40, trailing=1),
+    Case("leftover_1",   115, 1, 1, -3, 1,  33.40, -1.30, polar(0.80, -120), 700,  40),
 ]
 
 
@@ -269,6 +272,10 @@ def build(case):
     config = tm.Config(coarse_segments=case.coarse, zoom_segments=case.zoom,
                        doppler_base=case.doppler_base & 0xFF, product_shift=case.product_shift)
     pair_count = tm.POINTS * (config.coarse_count() + config.zoom_count())
+
+    # Trailing segments follow those that the acquisition uses, so that one
+    # is left unprocessed in a capture buffer when the acquisition ends
+    pair_count += tm.POINTS * case.trailing
     stream = make_stream(case, pair_count)
     tm.clamp_count = 0
     result = tm.acquire(stream, config)

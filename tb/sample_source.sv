@@ -72,6 +72,23 @@ module sample_source (
         broken_open       = 1'b0;
     end
 
+    // Stream that replaces the armed one from a given pair on, with no gap
+    // in the pair spacing
+    logic [47:0] spliced [MAX_PAIRS];
+    int          spliced_count;
+    int          splice_pair;
+
+    // Latest sample clock edge
+    realtime edge_clock;
+    realtime edge_period;
+
+    initial begin
+        spliced_count = 0;
+        splice_pair   = -1;
+        edge_clock    = 0;
+        edge_period   = 0;
+    end
+
     // Load a stream file and clear the progress counters
     task automatic load(input string path, input int count);
         for (int p = 0; p < MAX_PAIRS; p++) begin
@@ -87,6 +104,7 @@ module sample_source (
         pairs_sent   = 0;
         broken_sent  = 0;
         broken_after = -1;
+        splice_pair  = -1;
     endtask
 
     // Stream cycle 0 is the first edge at or after the given time
@@ -99,6 +117,7 @@ module sample_source (
         pairs_sent   = 0;
         broken_sent  = 0;
         broken_after = -1;
+        splice_pair  = -1;
         armed        = 1'b1;
     endtask
 
@@ -135,6 +154,21 @@ module sample_source (
         return (50 * longint'(p)) / 3;
     endfunction
 
+    task automatic splice(input string path, input int count, input int at_pair);
+        for (int p = 0; p < MAX_PAIRS; p++) begin
+            spliced[p] = '0;
+        end
+        $readmemh(path, spliced);
+        spliced_count = count;
+        splice_pair   = at_pair;
+    endtask
+
+    // Time of the edge that samples the first beat of a pair of the armed,
+    // unpaced stream
+    function automatic realtime first_beat_time(input int p);
+        return edge_clock + edge_period * real'(origin + pair_edge(p - base_pair) + 1 - edge_count);
+    endfunction
+
     // Drive each beat 2 ns after the previous rising edge
     always @(posedge smp_clk) begin
         longint  cycle;
@@ -143,6 +177,8 @@ module sample_source (
         logic [23:0] data;
 
         edge_count++;
+        edge_period = $realtime - edge_clock;
+        edge_clock  = $realtime;
         #2.0;
         edge_time = $realtime + 8.0;
         valid     = 1'b0;
@@ -150,6 +186,20 @@ module sample_source (
 
         if (armed && origin < 0 && edge_time >= arm_time) begin
             origin = edge_count;
+        end
+
+        // Spliced stream from its first pair on
+        if (armed && origin >= 0 && splice_pair >= 0 && next_pair == splice_pair
+            && edge_count - origin == pair_edge(next_pair - base_pair)) begin
+            stream       = spliced;
+            pair_count   = spliced_count;
+            origin       = edge_count;
+            next_pair    = 0;
+            base_pair    = 0;
+            pairs_sent   = 0;
+            broken_sent  = 0;
+            broken_after = -1;
+            splice_pair  = -1;
         end
 
         // Hold at a segment boundary until granted

@@ -167,6 +167,23 @@ module teesta_acq_tb;
         done_time = $realtime;
     end
 
+    // Rising edges of the done and irq pins
+    int done_rises;
+    int irq_rises;
+
+    initial begin
+        done_rises = 0;
+        irq_rises  = 0;
+    end
+
+    always @(posedge done) begin
+        done_rises++;
+    end
+
+    always @(posedge irq) begin
+        irq_rises++;
+    end
+
     // -------------------------------------------------------------------------
     // Checks
     // -------------------------------------------------------------------------
@@ -306,7 +323,7 @@ module teesta_acq_tb;
     realtime     zoom_time;
     logic [31:0] control_shadow;
 
-    task automatic load_case(input string name);
+    task automatic load_vectors(input string name);
         case_name = name;
         for (int i = 0; i < EXPECT_WORDS; i++) begin
             expected[i] = UNLOADED;
@@ -318,9 +335,13 @@ module teesta_acq_tb;
             $display("BENCH FAIL: vectors of case %s missing or malformed", name);
             $finish;
         end
-        source.load({"tests/cases/", name, "_stream.hex"}, int'(expected[3]));
         used_segments = ((expected[0][7:0] == 0) ? 256 : expected[0][7:0])
                       + ((expected[0][15:8] == 0) ? 256 : expected[0][15:8]);
+    endtask
+
+    task automatic load_case(input string name);
+        load_vectors(name);
+        source.load({"tests/cases/", name, "_stream.hex"}, int'(expected[3]));
     endtask
 
     task automatic configure();
@@ -393,19 +414,19 @@ module teesta_acq_tb;
         reg_read(GRID_DATA, value);
     endtask
 
-    // Results, STATUS, DROP_COUNTS and the grid against the vectors
-    task automatic check_results(input logic [31:0] extra_broken);
-        logic [31:0] value;
-        int          polls;
-
+    // Result registers, grid cells and pins against the vectors
+    task automatic check_result_registers();
         reg_check(RESULT_DELAY, expected[4], {case_name, " RESULT_DELAY"});
         reg_check(RESULT_DOPPLER, expected[5], {case_name, " RESULT_DOPPLER"});
         reg_check(RESULT_GAIN, expected[6], {case_name, " RESULT_GAIN"});
         reg_check(RESULT_PEAK, expected[7], {case_name, " RESULT_PEAK"});
         reg_check(RESULT_CELLS, expected[8], {case_name, " RESULT_CELLS"});
         reg_check(RESULT_ENERGY, expected[9], {case_name, " RESULT_ENERGY"});
-        reg_check(STATUS, expected[10] | CAPTURE_FREE, {case_name, " STATUS"});
-        reg_check(DROP_COUNTS, expected[11] + (extra_broken << 16), {case_name, " DROP_COUNTS"});
+    endtask
+
+    task automatic check_grid_cells();
+        logic [31:0] value;
+        int          polls;
 
         for (int i = 0; i < int'(expected[12]); i++) begin
             grid_read(expected[13 + 2 * i][10:0], value, polls);
@@ -419,6 +440,14 @@ module teesta_acq_tb;
         if (irq !== (control_shadow != 0)) begin
             fail({case_name, " irq pin does not follow DONE and IRQ_ENABLE"});
         end
+    endtask
+
+    // Results, STATUS, DROP_COUNTS and the grid against the vectors
+    task automatic check_results(input logic [31:0] extra_broken);
+        check_result_registers();
+        reg_check(STATUS, expected[10] | CAPTURE_FREE, {case_name, " STATUS"});
+        reg_check(DROP_COUNTS, expected[11] + (extra_broken << 16), {case_name, " DROP_COUNTS"});
+        check_grid_cells();
     endtask
 
     // Dropped pairs against the segments that started while BUSY
@@ -1343,6 +1372,256 @@ module teesta_acq_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Run: leftover
+    // -------------------------------------------------------------------------
+
+    // Edge 39 of a START frame leads the first beat of the first pair after
+    // it by this much, which places the start in the middle of the gap
+    // between two pairs of a free-running stream
+    localparam real SPLICE_LEAD_NS = 80.0;
+    localparam int  SPLICE_PAIRS   = 16;
+
+    // A segment may be left in a capture buffer at completion, so
+    // CAPTURE_FREE and the drops are judged by the caller
+    task automatic check_streamed_results();
+        logic [31:0] status;
+
+        check_result_registers();
+        reg_read(STATUS, status);
+        expect_word({case_name, " STATUS"}, status & ~CAPTURE_FREE, expected[10]);
+        check_grid_cells();
+    endtask
+
+    // START in the gap before a pair of a free-running stream, and the named
+    // case's stream from that pair on
+    task automatic splice_start(input string name);
+        int      first_pair;
+        realtime first_time;
+        realtime frame_time;
+
+        first_pair = source.next_pair + SPLICE_PAIRS;
+        first_time = source.first_beat_time(first_pair);
+        source.splice({"tests/cases/", name, "_stream.hex"}, int'(expected[3]), first_pair);
+        frame_time = first_time - SPLICE_LEAD_NS - spi.setup_ns - 78.0 * SCK_HALF_NS;
+        #(frame_time - $realtime);
+        control_shadow = IRQ_ENABLE;
+        reg_write(CONTROL, START | IRQ_ENABLE);
+        if (spi.frame_start > frame_time + 0.01 || spi.frame_start < frame_time - 0.01) begin
+            fail("START frame of the splice was delayed");
+        end
+        start_time = spi.frame_end;
+        zoom_time  = 0;
+    endtask
+
+    task automatic run_leftover();
+        logic [31:0] status;
+        logic [31:0] counts;
+        logic [31:0] configuration [3];
+        int          started;
+
+        // Paced stream: a third segment fills buffer 0 during the zoom pass
+        // and is never processed
+        load_case("leftover_0");
+        configure();
+        configuration = '{expected[0], expected[1], expected[2]};
+        start_acquisition(IRQ_ENABLE);
+        wait_done(3000.0, 2000.0, status);
+        if (source.pairs_sent != int'(expected[3])
+            || source.pair_time[expected[3] - 1] + PAIR_SETTLE_NS > done_time) begin
+            fail($sformatf("%0d of %0d pairs of leftover_0 sent before done", source.pairs_sent, expected[3]));
+        end
+        check_streamed_results();
+        reg_check(DROP_COUNTS, expected[11], {case_name, " DROP_COUNTS"});
+
+        // START again with nothing sent since done, and new segments only
+        // after it
+        load_case("leftover_1");
+        if (expected[0] != configuration[0] || expected[1] != configuration[1] || expected[2] != configuration[2]) begin
+            fail("leftover_1 needs the configuration of leftover_0");
+        end
+        start_acquisition(IRQ_ENABLE);
+        wait_done(3000.0, 2000.0, status);
+        check_results(0);
+
+        // Free-running stream at 6 Msps. Segment 3 is captured once the coarse
+        // pass releases buffer 0, and every later one is dropped, so one
+        // segment is left over at done.
+        load_case("leftover_0");
+        start_acquisition(IRQ_ENABLE);
+        source.paced   = 1'b0;
+        source.wrapped = 1'b1;
+        wait_done(3000.0, 2000.0, status);
+        check_streamed_results();
+        check_dropped_pairs();
+        started = 0;
+        for (int p = 0; p < source.pairs_sent && p < source.MAX_PAIRS; p += 256) begin
+            if (source.pair_time[p] < done_time) begin
+                started++;
+            end
+        end
+        reg_read(DROP_COUNTS, counts);
+        if (int'(counts[15:0]) != 256 * (started - used_segments - 1)) begin
+            fail($sformatf("DROPPED_PAIRS %0d with %0d segments started and %0d used leaves no segment over at done",
+                           counts[15:0], started, used_segments));
+        end
+
+        // The stream runs on through done and the next START
+        #20000.0;
+        load_vectors("leftover_1");
+        splice_start("leftover_1");
+        wait_done(3000.0, 2000.0, status);
+        check_streamed_results();
+        check_dropped_pairs();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: start_race
+    // -------------------------------------------------------------------------
+
+    // Each step moves edge 39 of the START frame one core cycle later, from
+    // 13.5 cycles before the done pin rises to 1.5 cycles after. The half
+    // cycle keeps the SPI edge away from the core clock edges.
+    localparam int  RACE_STEPS     = 16;
+    localparam int  RACE_LEAD      = 6;
+    localparam real RACE_SETTLE_NS = 200.0;
+
+    // Unpaced stream, so that no pacing frame competes with the START frame
+    task automatic race_acquisition();
+        start_acquisition(IRQ_ENABLE);
+        source.paced   = 1'b0;
+        source.wrapped = 1'b0;
+    endtask
+
+    // Clock edge that first samples the request of the first segment's last pair
+    task automatic wait_segment_request(output realtime request_edge);
+        wait (source.pairs_sent >= 256);
+        request_edge = clock_edge_after(source.pair_time[255] + 3.0 * SAMPLE_PERIOD_NS);
+    endtask
+
+    task automatic wait_done_rise(input int earlier_rises, input realtime limit);
+        while (done_rises == earlier_rises && $realtime < limit) begin
+            #(period_ns);
+        end
+    endtask
+
+    task automatic run_start_race();
+        logic [31:0] status;
+        realtime     request_edge;
+        realtime     done_due;
+        realtime     write_edge;
+        realtime     frame_time;
+        int          done_cycles;
+        int          lead;
+        int          done_before;
+        int          irq_before;
+        int          ignored;
+        int          started;
+        bit          running;
+
+        load_case("short_0");
+        configure();
+
+        // Completion time of the case, from a first acquisition
+        done_before = done_rises;
+        race_acquisition();
+        wait_segment_request(request_edge);
+        wait_done_rise(done_before, request_edge + 1.0e6);
+        if (done_rises != done_before + 1) begin
+            fail("no rising edge of done at the end of the first acquisition");
+        end
+        done_cycles = int'($floor((done_time - request_edge) / period_ns + 0.5));
+        $display("done rises %0d core cycles after the request of pair 255", done_cycles);
+        #(RACE_SETTLE_NS);
+        reg_read(STATUS, status);
+        expect_word("STATUS BUSY and DONE after the first acquisition", status & (BUSY | DONE), DONE);
+
+        // START written across the completion
+        ignored = 0;
+        started = 0;
+        running = 1'b0;
+        for (int step = 0; step < RACE_STEPS; step++) begin
+            lead = RACE_LEAD + RACE_STEPS / 2 - step;
+            if (!running) begin
+                race_acquisition();
+            end
+            wait_segment_request(request_edge);
+            done_due    = request_edge + real'(done_cycles) * period_ns;
+            write_edge  = done_due - (real'(lead) - 0.5) * period_ns;
+            frame_time  = write_edge - spi.setup_ns - 78.0 * SCK_HALF_NS;
+            done_before = done_rises;
+            irq_before  = irq_rises;
+            #(frame_time - $realtime);
+            control_shadow = IRQ_ENABLE;
+            reg_write(CONTROL, START | IRQ_ENABLE);
+            if (spi.frame_start > frame_time + 0.01 || spi.frame_start < frame_time - 0.01) begin
+                fail($sformatf("START frame of step %0d was delayed", step));
+            end
+            start_time = spi.frame_end;
+            zoom_time  = 0;
+            source.arm(spi.frame_end + STREAM_DELAY_NS);
+
+            // One rising edge of done and irq for the acquisition that ends
+            wait_done_rise(done_before, done_due + RACE_SETTLE_NS);
+            #(RACE_SETTLE_NS);
+            reg_read(STATUS, status);
+            $display("step %0d: edge 39 %0.1f core cycles before done, STATUS 0x%08h, done %b, irq %b",
+                     step, real'(lead) - 0.5, status, done, irq);
+            if (done_rises != done_before + 1 || irq_rises != irq_before + 1) begin
+                fail($sformatf("done rose %0d times and irq %0d times at the end of the acquisition of step %0d",
+                               done_rises - done_before, irq_rises - irq_before, step));
+            end else if (done_time > done_due + period_ns / 2.0 || done_time < done_due - period_ns / 2.0) begin
+                fail($sformatf("done rose at %0.3f ns, not at %0.3f ns as in the first acquisition",
+                               done_time, done_due));
+            end
+
+            // Ignored, or a new acquisition with DONE clear
+            case (status & (BUSY | DONE))
+                DONE: begin
+                    ignored++;
+                    running = 1'b0;
+                    if (lead <= 0) begin
+                        fail($sformatf("START ignored at step %0d, written after done rose", step));
+                    end
+                    if (started > 0) begin
+                        fail($sformatf("START ignored at step %0d, later than one that started", step));
+                    end
+                    if (done !== 1'b1 || irq !== 1'b1) begin
+                        fail($sformatf("done %b and irq %b after an ignored START at step %0d", done, irq, step));
+                    end
+                end
+                BUSY: begin
+                    started++;
+                    running = 1'b1;
+                    if (done !== 1'b0 || irq !== 1'b0) begin
+                        fail($sformatf("done %b and irq %b after a START taken at step %0d", done, irq, step));
+                    end
+                end
+                default: begin
+                    running = (status & BUSY) != 0;
+                    fail($sformatf("STATUS 0x%08h after START at step %0d is neither ignored nor started",
+                                   status, step));
+                end
+            endcase
+        end
+
+        // Last acquisition and its results
+        if (running) begin
+            done_before = done_rises;
+            irq_before  = irq_rises;
+            wait_done(3000.0, 2000.0, status);
+            if (done_rises != done_before + 1 || irq_rises != irq_before + 1) begin
+                fail($sformatf("done rose %0d times and irq %0d times at the end of the last acquisition",
+                               done_rises - done_before, irq_rises - irq_before));
+            end
+        end
+        check_results(0);
+        $display("START across the completion: %0d steps ignored, %0d started", ignored, started);
+        if (ignored == 0 || started == 0) begin
+            fail("the START sweep did not reach both sides of the completion");
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // Sequence and watchdog
     // -------------------------------------------------------------------------
 
@@ -1376,6 +1655,8 @@ module teesta_acq_tb;
             "resets":        run_resets();
             "reset_release": run_reset_release();
             "test_mode":     run_test_mode();
+            "leftover":      run_leftover();
+            "start_race":    run_start_race();
             default: begin
                 fail({"unknown test ", test_name});
             end
