@@ -204,6 +204,7 @@ proc widen_trunk_stubs {block rule_name report} {
     # report and the sign-off's did.
     set neighbours [stub_neighbours $block $patches [expr {2 * $dbu}]]
     set shifted {}
+    set clearances {}
     foreach patch $patches {
         lassign $patch net layer line
         lassign $line x1 y1 x2 y2
@@ -214,15 +215,19 @@ proc widen_trunk_stubs {block rule_name report} {
         set half    [expr {[$layer_rule getWidth] / 2}]
         set shift   [expr {([$layer_rule getWidth] - [$layer getWidth]) / 2}]
         set spacing [$layer getSpacing]
+        set double  [expr {2 * $spacing}]
         # Candidates in order of preference: centred, then moved to either
         # side, each first at full length and then with one or both ends
-        # pulled back so that the wide end stops where the old one did
+        # pulled back so that the wide end stops where the old one did. The
+        # first that keeps the trunk's double spacing is taken, and failing
+        # that the one farthest from other nets, if it keeps single spacing.
         set upright [expr {$x1 == $x2}]
         set low_x  [expr {min($x1, $x2)}]
         set low_y  [expr {min($y1, $y2)}]
         set high_x [expr {max($x1, $x2)}]
         set high_y [expr {max($y1, $y2)}]
         set best {}
+        set widest {}
         foreach trim [list {0 0} [list $shift 0] [list 0 $shift] [list $shift $shift]] {
             lassign $trim trim_low trim_high
             foreach offset [list 0 [expr {-$shift}] $shift] {
@@ -239,14 +244,23 @@ proc widen_trunk_stubs {block rule_name report} {
                 }
                 set box [list [expr {$lx1 - $half}] [expr {$ly1 - $half}] [expr {$lx2 + $half}] [expr {$ly2 + $half}]]
                 set clearance [stub_clearance [$layer getName] $box $neighbours]
-                if {$clearance >= $spacing} {
+                if {$clearance >= $double} {
                     set best [list $line $offset $trim $clearance]
                     break
+                }
+                if {$clearance >= $spacing && ($widest eq {} || $clearance > [lindex $widest 3])} {
+                    set widest [list $line $offset $trim $clearance]
                 }
             }
             if {$best ne {}} {
                 break
             }
+        }
+        if {$best eq {} && $widest ne {}} {
+            set best $widest
+            puts [format "Trunk stub miss: %s %s at (%.3f %.3f) keeps %.3f um from the nearest other net, below the double spacing of %.3f um" \
+                      [$net getName] [$layer getName] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+                      [expr {[lindex $widest 3] / double($dbu)}] [expr {$double / double($dbu)}]]
         }
         if {$best eq {}} {
             error [format "the widened stub of %s on %s at (%.3f %.3f) comes within %.3f um of another net however it is placed" \
@@ -261,11 +275,12 @@ proc widen_trunk_stubs {block rule_name report} {
                       [expr {[lindex $trim 1] / double($dbu)}] [expr {$clearance / double($dbu)}]]
         }
         lappend shifted [list $net $layer $line]
+        lappend clearances $clearance
     }
     set patches $shifted
 
     set boxes {}
-    foreach patch $patches {
+    foreach patch $patches clearance $clearances {
         lassign $patch net layer line
         lassign $line x1 y1 x2 y2
         set layer_rule [$rule getLayerRule $layer]
@@ -279,10 +294,15 @@ proc widen_trunk_stubs {block rule_name report} {
         set half [expr {[$layer_rule getWidth] / 2}]
         lappend boxes [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
                             [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
-        puts [format "Trunk stub: %s %s from (%.3f %.3f) to (%.3f %.3f) now %.3f um wide" [$net getName] \
-                  [$layer getName] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+        if {$clearance > 2 * $dbu} {
+            set nearest "no other net within 2 um"
+        } else {
+            set nearest [format "%.3f um from the nearest other net" [expr {$clearance / double($dbu)}]]
+        }
+        puts [format "Trunk stub: %s %s from (%.3f %.3f) to (%.3f %.3f) now %.3f um wide, %s" \
+                  [$net getName] [$layer getName] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
                   [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] \
-                  [expr {[$layer_rule getWidth] / double($dbu)}]]
+                  [expr {[$layer_rule getWidth] / double($dbu)}] $nearest]
     }
 
     # Each widened stub and 2 um round it. A violation that the wider stub
