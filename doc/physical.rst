@@ -451,21 +451,19 @@ check found one Metal2 spacing marker between two shapes of
 ``clock_trunk_net_4``, 2 um from the nearest stub and present before any
 stub was widened; it is listed, not counted, and the whole DRC judges it.
 
-On run H4 that check reported nothing, while the sign-off's router check
-found four Metal2 spacing markers between the widened stub of
-``clock_trunk_net_4`` at (1377.12, 1282.0 to 1283.52) um and a Via2 of
-``net5537``: the centred 0.40 um path came 0.135 um from the via, where
-the 0.20 um stub had kept 0.235 um (the layer's spacing is 0.21 um). The
-stage therefore first collects every other net's wires, vias (their
-outline on both metal layers) and special wires within 2 um of each stub,
-and places each widened path where it keeps the layer's spacing from all
-of them: centred if it can, else moved by 0.10 um to one side so that one
-edge stays where the old stub's was, and else with one or both ends pulled
-back by 0.10 um. The stage stops if no such place exists. On run H4's
-last ECO database the step moved that stub west and pulled back the end of
-the stub beside it, and ``trunk_check.tcl`` passed on the result.
-``scripts/trunk_check.tcl`` counts a narrow segment as met only when a
-shape of the double width of its own net and layer contains it. The path is found from the pad of
+Before it draws any path, the stage collects every other net's wires,
+vias (their outline on both metal layers) and special wires within 2 um of
+each stub, and places each widened path where it keeps the trunk's double
+spacing (0.42 um on Metal2 to Metal5) from all of them: centred if it can,
+else moved by 0.10 um to one side so that one edge stays where the old
+stub's was, and else with one or both ends pulled back by 0.10 um. Where no
+place keeps the double spacing, the stage takes the one farthest from other
+nets and lists the stub as a miss with its distance. It stops if no place
+keeps the layer's single spacing. ``scripts/trunk_check.tcl`` counts a
+narrow segment as met only when a shape of the double width of its own net
+and layer contains it, and measures every trunk wire and via on Metal2 to
+Metal5 against every routed and special shape of other nets for twice the
+layer's spacing. The path is found from the pad of
 the port ``clk``, the core outline and the work banks, so it follows the
 floorplan.
 

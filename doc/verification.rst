@@ -120,7 +120,9 @@ check also failed run E2's final database, whose seven pin-access stubs
 were not yet widened). The finish stage's own check of the widened trunk
 stubs (the router's ``check_drc`` round each stub) stopped the stage on
 run E2's final database when a 6 um square patch took the place of each
-widened stub (18 violations).
+widened stub (18 violations). The trunk check's spacing failed on a copy of
+run H6's routed database, widened as the finish stage does, with a wire of
+a new net 0.30 um beside a trunk segment on Metal3.
 
 .. table:: Layout checks
 
@@ -141,7 +143,10 @@ widened stub (18 violations).
                           each wire on Metal1 to Metal5 is twice the minimum
                           width, or is a pin-access stub wholly over its pin,
                           or lies inside a double-width shape of its own net
-                          and layer
+                          and layer; and each trunk wire and via on Metal2 to
+                          Metal5 stands at least twice the layer's minimum
+                          spacing from every routed and special shape of other
+                          nets (Metal1 shapes lie over the cells' own pins)
    ``check_floorplan``    utilization without fill, keep-outs, pin faces,
                           orientation and signal layers of the final database
    =====================  ======================================================

@@ -18,168 +18,97 @@ clock trunk from the `clk` pad along the north band and down the logic
 column; the routing is dimmed. `runs/teesta_acq_routed.png` is the same
 picture of run E4's database (release 1.0, without spares), and
 `runs/teesta_acq_units.png` (`make image_units`, run E4) colours the placed
-cells by unit. `runs/teesta_acq_H4_routed.png` is run H4's final database; the same
-command on run H5's final database, release 1.2's run, draws a picture
-equal to it byte for byte.
+cells by unit. `runs/teesta_acq_H4_routed.png` is run H4's final database.
 
 ## Status
 
-The current release is **release 1.1** (137 MHz, 7.30 ns). **Release 1.2**,
-a 145 MHz grade (6.90 ns) signed off with the 137 MHz grade on one
-database built at 6.90 ns, is in progress and not released (section
-"Release 1.2"). Its release run H5, a clean-clone `make signoff
-RECORD=--record` of commit 441b531, built the database. The **145 MHz
-grade's whole sign-off ended in SIGNOFF OPEN** with only the two rows of
-release 1.1 open (mutants and the `routing` tool row), DRC and LVS clean.
-The 137 MHz grade's sign-off had passed every check but DRC, with the
-same two rows open, and its DRC was still running at this session's last
-commit, so that grade has no verdict yet. Releases 1.0 and 1.1 end their whole
-sign-off in SIGNOFF OPEN with only the mutant bars and the `tool:` row of
-`routing:top_layer` open under `tb/pending`. Only SIGNOFF PASS is signed
-off.
+The current release is **release 1.1** (137 MHz, 7.30 ns). Only SIGNOFF
+PASS is signed off; releases 1.0 and 1.1 end their whole sign-off in
+SIGNOFF OPEN with only the mutant bars and the `tool:` row of
+`routing:top_layer` open under `tb/pending`.
+
+**Release 1.2**, a 145 MHz grade (6.90 ns) signed off with the 137 MHz
+grade on one database built at 6.90 ns, is in progress and not released.
+Its design inputs on the main line now also hold the mends of two faults
+seen at the ports, the SPI input budgets of the new locked limits and the
+trunk's double spacing (section "Release 1.2"). Run H6 lays them out from
+synthesis; its state is given in that section. Run H5 (commit 441b531,
+`runs/H5_release12.rst`) was made before these changes and is not a
+release run of the present design.
 
 ## Release 1.2 (in progress)
 
 Release 1.2 adds a **145 MHz speed grade** (core clock 6.90 ns), with the
-same function, pads, macros, outline, port budgets, modes and scan clock,
-and signs off one database built at 6.90 ns at both grades:
-`signoff/teesta_acq.toml` (7.30 ns) and `signoff/teesta_acq_145.toml`
-(6.90 ns, with the locked limits of the grade). Releases 1.0 and 1.1 stay
-buildable from their own commits.
+same function, pads, macros, outline, modes and scan clock, and signs off
+one database built at 6.90 ns at both grades: `signoff/teesta_acq.toml`
+(7.30 ns) and `signoff/teesta_acq_145.toml` (6.90 ns, with the locked
+limits of the grade). Releases 1.0 and 1.1 stay buildable from their own
+commits.
 
-**Run H5** (`runs/H5_release12.rst`) is `HOME=$(mktemp -d) make signoff
-RECORD=--record THREADS=8` in a clean clone of commit 441b531, started at
-04:49. Every stage database up to the fourth ECO round equals that of
-run H4, the first release run, byte for byte, and its final database
-equals the finish stage of f02012a run on run H4's last ECO database. The
-ECO's figures on the sign-off's extraction at 6.90 ns are therefore run
-H4's: routed -0.0759 ns, through a placement buffer that the first round
-moved 355 um into the box of its pins, and after four kept rounds setup
-+0.1894 ns, hold +0.0226 ns (func) and +0.0232 ns (scan) at fast. The
-finish stage's widened trunk stubs stand 0.235 um and more from other
-nets. The GDS was written at 08:48, and the 145 MHz sign-off started.
+### Design inputs
 
-The 137 MHz sign-off started at 10:28, an hour and a half after the
-145 MHz one, once 26 GB were free. The results at this session's last
-commit (`runs/H5_release12.rst`, section 2):
-
-| Check | 145 MHz grade (6.90 ns) | 137 MHz grade (7.30 ns) |
-|---|---|---|
-| Setup at slow, func and scan | +0.1870 and +0.1853 ns | +0.5870 and +0.5853 ns |
-| Hold at fast, func and scan | +0.0229 and +0.0229 ns | +0.0229 and +0.0229 ns |
-| `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
-| Static IR drop, VDD and VSS | 1.20% and 0.91% | 1.13% and 0.86% |
-| `lvs`, `rtl`, `equiv`, `gatesim`, `power`, `ir` and 18 more | pass | pass |
-| Clock check, by hand (spread and insertion at slow) | passes: 0.540 ns in func and in scan, 2.712 ns | not run |
-| Electromigration, by hand | passes: 53.3% of half the limit at 1.25 x 181.03 mW | not run |
-| `routing` | open on the `top_layer` tool row only (5 of 6 items); run H4's spacing markers are gone | the same |
-| `mutants` | open, 25 of 30 and 13 of 20, as in release 1.1 | the same |
-| `drc` | passes (3 of 3) | running in its single-thread deck since 10:55 |
-| Verdict | **SIGNOFF OPEN**: 26 passed; open mutants and routing; 11,024 s | none yet |
-| `runs/signoff.csv` | run H5's figures (power 182.22 mW) | still run G1's |
-
-The own checks that need only the final database passed, run by hand in
-the clone beside the sign-off: trunk, floorplan (51.8%, 436 SRAM input
-delay cells, none shared), scan shift (4 chains, 3,290 cycles) and
-four-state; the strict antenna deck passed in the make (215.2 against
-220).
-
-Run H4 (`runs/H4_release12.rst`, clean clone of f7b4b82 continued with
-93ac937 from the ECO) found the two faults that commit 441b531 mends: its
-137 MHz sign-off was killed by the kernel's out-of-memory killer with
-both grades side by side, and both grades' routing check and the 145 MHz
-DRC (SIGNOFF FAIL, M2.b) found a widened trunk stub 0.135 um from a via
-of another net. Its whole sign-off timing (setup +0.1870 ns at 6.90 ns
-and +0.5870 ns at 7.30 ns at slow, hold +0.0229 ns at fast) was taken on
-the same signal wiring as run H5's.
-
-What stands on the main line, each with its commit and the run that
-measured it:
+Against release 1.1 the design inputs change as follows. Each row names
+its commit and the run that measured it.
 
 | Change | Commit | Result |
 |---|---|---|
-| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades' sign-off (staggered since 441b531); `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades; the grade's whole sign-off on an older 7.30 ns database ran every check (slack fails, -0.398 ns) |
-| Hand-off views for both grades (SDC and twelve Liberty models per grade, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
-| Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections; both miss 0.6 ns in scan at slow |
-| Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | run H4's tree: 0.461 ns at slow in both modes (tree stage's estimate) |
-| Finish stage's report reads the extraction and propagated clocks | 635ec74 | prints the sign-off's +0.1680 / +0.0236 ns on run G1; the -0.63 ns came from ideal clocks and no parasitics |
-| Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route; run H4: no chain to cut |
-| Lane multipliers retimed within their three stages (SG4) | ee1b572 | no multiplier path fails at global route; 54,559 um2 less area |
-| SRAM input hold delays at the pins, started 6 um outside the macro, and a floorplan verdict against shared hold delays (review V10) | c7049e8, aa13235 | run H4: 263 delay cells at 241 pins at the tree stage |
-| Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | no failing path after repair at global route; +20,532 um2; bounded proof of equality with release 1.1's detection, 24 steps |
+| Grade configuration: `teesta_acq_145.toml`, `design_145.json`, the shared `teesta_acq_chip.toml`, the core period as the mode variable `CORE_PERIOD_NS` in both SDC files; the flow builds at 6.90 ns; `make signoff` runs both grades' sign-off; `make ci` adds lock, design, bench and `--early` of the grade | ced5276 | lock and design pass for both grades |
+| Hand-off views for both grades (SDC and twelve Liberty models per grade, one corner a session, the rest shared) | 6659b30 | views check passes on run G1's database and fails on swapped SDC files |
+| Clock check: spread is the latest minus the earliest arrival, judged in both modes at every corner (design review SG2) | 5c948f1 | releases 1.0 and 1.1 restated in their sections |
+| Shift clock feed from the trunk, balanced against the core tree (SG3) | 1258f9c | run H5: spread 0.540 ns at slow in func and scan |
+| Repair buffer chains cut back at the clock tree and global route, with a guarded removal | 66e923a, b95ea2b, a563be9 | run H0b: -0.477 to -0.248 ns at global route |
+| Lane multipliers retimed within their three stages (SG4) | ee1b572 | no multiplier path fails at global route |
+| SRAM input hold delays at the pins, and a floorplan verdict against shared hold delays (review V10) | c7049e8, aa13235 | run H5: 436 delay cells, none shared |
+| Detection: an adder and write register for each grid bank, the clamp after it, the compare split by bank (SG1) | f083375 | bounded proof of equality with release 1.1's detection, 24 steps |
 | ECO: stray buffers on near-failing setup paths moved into the box of their pins before any repair | 93ac937 | run H4: routed -0.076 ns to +0.189 ns at 6.90 ns on the extraction |
-| Clock check ties its SPEF to the database (review V6) | 5a998f7 | passes on run G1 with its own extraction, fails with run H3's |
-| Metal-only ECO: an antenna left after the jumpers is routed again below the top signal layer | 8924e6d | trial on run H4's database: the new irq data pin net fell from 268.7 to under 200; no changed net breaks the rule (`runs/H4_eco_metal_trial.rst`) |
-| Widened trunk stubs keep the layer's spacing from other nets | f02012a | on run H4's last ECO database: trunk check passes, `routing` fails only `top_layer`; run H5's final database is the same |
-| The 137 MHz sign-off starts an hour after the 145 MHz one, once 26 GB are free, with seven threads (`scripts/stagger_wait.sh`) | 441b531 | run H5 |
+| Sequencer: the wait for a full capture buffer reads the flags only after `capture_start`, which clears them (a segment left in buffer 0 at done was processed by the next acquisition) | eecb83d | bench run `leftover`: 68 mismatches before, pass after |
+| Register file: STATUS.BUSY holds through the completion cycle and START is refused there, so BUSY falls in the cycle in which DONE rises (a START in that cycle started an acquisition with DONE set) | eecb83d | bench run `start_race`: 2 mismatches before, pass after |
+| SPI input budgets of the locked limits, counted from the rising edge of `spi_sck`: `spi_mosi` 20 to 36 ns, `spi_cs_n` 20 ns, chip-select bound 27.30 ns (26.90 ns at 145 MHz) | eecb83d | run H6 |
+| Bench runs beyond the sign-off bench's twelve (`tests/bench_runs.sh`, `make bench_runs`, in CI) | d8cc261 | `leftover` and `start_race` pass at 7.30 and 6.90 ns |
+| Trunk double spacing: the finish stage widens each stub where it keeps double spacing, and `trunk_check.tcl` measures the spacing of every trunk wire and via | 883e1c9 | run H6 |
+| The views, the own checks and the 145 MHz grade's checks run once its sign-off ends, beside the 137 MHz run (the 137 MHz run starts at least 40 minutes after the 145 MHz one, once 26 GB are free) | cbc70ee, 441b531 | run H6 |
 
-Measured at 6.90 ns (`runs/H0_grade145_measure.rst`,
-`runs/H1_engine_region.rst`, `runs/H3_fixes_145.rst`,
-`runs/H4_release12.rst`, `runs/H5_release12.rst`):
+### Run H6
 
-| Run | What | Setup, slow | Endpoints |
-|---|---|---|---|
-| G1 at 6.90 ns | release 1.1's database, sign-off extraction | -0.232 ns | 149 |
-| H0 | release 1.1's design built at 6.90 ns, global route | -0.477 ns | 69 |
-| H0b | H0 with the chain cut, global route | -0.248 ns | 33 |
-| H1n | flow of b95ea2b, global route | -0.249 ns | 14 |
-| H1a | H1n with the engine region, global route | -0.321 ns | 98 |
-| H3 | every fix of f083375, no region, global route | +0.019 ns | 0 (3 detoured nets) |
-| H4 | flow of f7b4b82, global route | +0.02 ns | 0 (2 detoured nets) |
-| H4 | routed, sign-off extraction, before the ECO | -0.076 ns (hold -0.0085 ns func, -2.01 ns at the scan inputs) | 1 |
-| H4 | after four ECO rounds of 93ac937, sign-off extraction | +0.189 ns (hold +0.0226 ns) | 0 |
-| H5 | clean clone of 441b531: every stage up to the fourth ECO round equal to run H4's | +0.189 ns (hold +0.0226 ns) | 0 |
+Run H6 (`runs/H6_release12.rst`) builds the present design from synthesis
+in a clean clone: `make eco THREADS=12` of commit 02a5e71 (the RTL,
+constraints and flow scripts up to the ECO rounds are those of the main
+line), then `make signoff RECORD=--record THREADS=12 SIGNOFF_STAGGER=2400`
+after the clone was brought to the main line's commit of its start, with
+an empty home. At global route after repair setup was +0.02 ns and hold
++0.03 ns at 6.90 ns; routed, on the extraction, setup -0.019 ns before
+the ECO rounds. The rest of the run was under way at this commit.
 
-Open for release 1.2:
+### Open for release 1.2
 
-- Run H5's 137 MHz DRC and so that grade's verdict, its clock check and
-  electromigration, and the views, which `make signoff` runs after the
-  sign-offs; both `--release` checks; the 137 MHz grade's rows in
-  `runs/signoff.csv` (still run G1's).
-- The metal-only trial on run H5's final database
-  (`runs/H5_eco_metal_trial.rst`): `frozen`, `equiv` and `slack` pass at
-  both grades; `antenna`, `electrical`, `rtl` and `lvs` (26 of 26) pass
-  at 7.30 ns, and `routing` fails only on the `top_layer` tool item (the
-  ECO configurations have no pending list). Its DRC run was stopped
-  unfinished after 2 hours 48 minutes, when the release run's 137 MHz
-  sign-off needed the memory, so the trial's DRC is not judged.
+- Run H6's sign-off at both grades, its own checks and views; both
+  `--release` checks; run H6's rows in `runs/signoff.csv`.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
-  flow. Without it, run H4 has 2 nets over twice their pin box after the
-  repair at global route (release 1.1: 56).
+  flow.
 - Read registers are not placed at their SRAM pin faces (review V11). A
   first placement step (run H2, `runs/H2_read_registers.rst`) cost the
   old grid add more than it gained and is not in the flow.
-- Cells of other units can join detection's fence. Traced with
-  `scripts/fence_members.tcl` (`runs/H2_read_registers.rst`, section 4):
-  the fence's region is inclusive, global placement can put a cell of
-  another unit on its bottom row, and `join_fences` in
-  `flow/scripts/fences.tcl`, meant for repair and tree buffers, joins any
-  cell without a group that stands in a fence. Seen on run H2's baseline
-  (`core.engine.loader.partial_im_high[14]`, about 1,080 um from its
-  driver, and the SPI clock mux) and on run G1's final database (the SPI
-  clock mux and `core.sequencer.shared_divider.quotient[8]`); none on runs
-  H3 and H4. The rule is unchanged.
-- Stray buffers (`runs/H4_stray_buffers.rst`, counted by
-  `scripts/stray_buffers.py`). Run H4's placement leaves one buffer more
-  than 100 um outside the box of its driver and loads, `place16906`
-  (329 um), made by timing-driven global placement's own buffering and
-  left there while its fenced pins moved on (likely, not shown). The ECO
-  moves it. Not moved by any stage: eight hold delay cells on the
-  `smp_data` pad nets (325 to 774 um), which the column rule of
-  `join_fences` puts in the logic column about 1,000 um from their pads,
-  and five `wire*` buffers of the route stage's `repair_design` (230 to
-  328 um). A move of strays in the resize stage was tried on placement
-  only and is not in the flow.
-- On run H4's routed database, 17 SRAM data inputs of `grid_bank0` and
-  `grid_bank2` were over their slew limit at slow (up to 0.986 ns against
-  0.595 ns), each driven by a gate about 190 um away, and 9 read-register
-  outputs of `capture_buffer0` over 300 fF. The global route stage's
-  estimate does not show them; the first ECO round mended all of them.
-- Review findings V2 (the ECO rounds can string buffer chains; counted in
-  each round's log, none in run H4), V3, V4 (no stage check of the
-  test-mode spread), V5, V8 and V9 are open (`doc/design_review.rst`,
-  section 6).
+- Cells of other units can join detection's fence: the fence's region is
+  inclusive, and `join_fences` in `flow/scripts/fences.tcl` joins any cell
+  without a group that stands in a fence (`runs/H2_read_registers.rst`,
+  section 4). The rule is unchanged.
+- Stray buffers (`runs/H4_stray_buffers.rst`, `scripts/stray_buffers.py`):
+  hold delay cells on the `smp_data` pad nets that the column rule of
+  `join_fences` puts in the logic column, and route-stage `wire*` buffers,
+  are not moved by any stage.
+- While `smp_clk` is stopped, the soft reset does not reach the sample
+  receiver, whose synchronizer needs `smp_clk` edges while the clear lasts
+  16 core cycles. The specification says the soft reset reaches it while
+  `smp_clk` runs; what a stale receiver state does once `smp_clk` starts
+  again was not simulated.
+- Review findings V2, V3, V4, V5, V8 and V9 are open
+  (`doc/design_review.rst`, section 6).
+- The metal-only ECO stage (`make eco_metal`, `eco/irq_overrun.patch`,
+  `signoff/teesta_acq*_eco.toml`) stays in the tree outside the flow and
+  CI. It was last run at commit 441b531 on run H5's final database
+  (`runs/H5_eco_metal_trial.rst`), whose DRC was not judged, and has not
+  been run on run H6's.
 
 ## Release 1.1
 
@@ -349,7 +278,7 @@ figures agree.
 | Router violations, antennas | none | 0 and 0 | E3 |
 | LVS | clean | passes (26 of 26 items) | E4 sign-off |
 | DRC | clean | passes, density included (run E3: 4 markers of TM2.b at the widened pad stripes) | E4 sign-off |
-| Trunk at double width | every segment | passes: 7 pin-access stubs widened to 0.40 um by the finish stage, none left narrow | E3 final, `trunk_check.tcl` |
+| Trunk at double width and spacing | every segment | width passes: 7 pin-access stubs widened to 0.40 um by the finish stage, none left narrow; the spacing was not measured on release 1.0 (the check measures it since commit 883e1c9) | E3 final, `trunk_check.tcl` |
 | Scan shift | four chains | passes, 3,438 shift cycles at 25 MHz on the final netlist | E4 final (E3 the same), `scan_shift.sh` |
 | Hand-off views | six views that agree | `make views` passes its check: 44 signals and 4 supplies agree in every view | E4 final (E3 the same) |
 
@@ -414,28 +343,29 @@ bench at 6.90 ns), synthesis and the flow through global placement at
 6.90 ns (failing on an unconstrained endpoint or a constraint that matches
 nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
-check and the SRAM enable and clock gate check. On a clean clone of commit
-441b531, `.ci/run` with an empty home passed in 37 minutes (2,206 s) with
-eight threads, while the release run's flow (eight threads) shared the
-machine (on f02012a, beside two sign-offs: 1,962 s; on 8f53eaa, beside a
-flow run: 1,442 s). The commits after 441b531 change only documents, run
-records, `runs/signoff.csv` and `scripts/stray_buffers.py`, which CI does
-not run.
+check, the SRAM enable and clock gate check, and the bench runs `leftover`
+and `start_race` at both grades (`tests/bench_runs.sh`). On a clean clone
+of commit d8cc261, `.ci/run` with an empty home passed in 36 minutes
+(2,173 s) with eight threads, while run H6's flow (twelve threads) shared
+the machine.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
 judged on the sign-off's extraction at 6.90 ns, finish, gds), runs the
 whole sign-off of both grades (the 145 MHz run with fourteen threads, and
-the 137 MHz run with seven, started an hour later once 26 GB are free, so that
-the two runs' many-deck DRC stages overlap little; side by
-side from the start they outgrew the 47 GB machine in run H4), builds and checks the hand-off views (`make views`: GDS,
-LEF, netlists and SPEF shared, Liberty at three corners in both modes and
-SDC for each grade), and then runs the own checks: scan shift through all
-four chains, the four-state reset check, and for each grade
-`clock_check.sh` (insertion delay and spread at every corner and mode),
-`em_check.py` (electromigration at 1.25 times that grade's peak window's
-power, from its sign-off's currents) and `check_floorplan.tcl`, then
-`trunk_check.tcl` (the trunk's double width). Beside the sign-off, on one thread, it
+the 137 MHz run with seven, started `SIGNOFF_STAGGER` seconds later, an
+hour by default, once 26 GB are free, so that the two runs' many-deck DRC
+stages overlap little; side by side from the start they outgrew the 47 GB
+machine in run H4). As soon as the 145 MHz run ends it builds and checks
+the hand-off views (`make views` with four threads: GDS, LEF, netlists and
+SPEF shared, Liberty at three corners in both modes and SDC for each
+grade) and runs the own checks: scan shift through all four chains, the
+four-state reset check, that grade's `clock_check.sh` (insertion delay and
+spread at every corner and mode), `em_check.py` (electromigration at 1.25
+times the grade's peak window's power, from its sign-off's currents) and
+`check_floorplan.tcl`, and `trunk_check.tcl` (the trunk's double width and
+spacing). The 137 MHz grade's three checks follow its own run. Beside the
+sign-off, on one thread, it
 runs `antenna_strict.sh`, the kit's antenna deck made stricter at run time
 so that a diode protects a net only at the levels where it joins it (bar
 220 on the cumulative metal ratio; physical design, section 8.2). It takes several hours and runs outside
