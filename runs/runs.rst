@@ -98,6 +98,9 @@ the stage does not give.
    H5    441b531     detail rt   -0.076      -0.076      -0.0085    -         0    -               H5_release12
    H5    441b531     ECO 4       +0.189      0.0         +0.0226    -         0    51.8% of 2,015  H5_release12
    H5    441b531     final       +0.187      0.0         +0.0229    -         0    51.8% of 2,015  H5_release12
+   H6    02a5e71     clock tree  +0.01       0.0         +0.03      -         -    -               H6_release12
+   H6    02a5e71     global rt   +0.02       0.0         +0.03      0         -    52% of 2,015    H6_release12
+   H6    02a5e71     detail rt   -0.019      -           -1.939     -         0    -               H6_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -118,6 +121,13 @@ Run H5 is the release run of release 1.2, a clean clone of commit 441b531
 with ``make signoff RECORD=--record``. Every stage database up to the
 fourth ECO round equals run H4's byte for byte, and so do its figures.
 Its final row is the 145 MHz grade's whole sign-off, SIGNOFF OPEN.
+
+Run H6 builds the design of the main line with the mends of two
+faults at the ports, the SPI budgets and the trunk spacing: a clean clone
+of commit 02a5e71 through the ECO rounds with twelve threads, then the
+main line's commit for the finish stage and the sign-off. Its routed row
+is the sign-off's extraction at 6.90 ns, whose hold column is the worst
+of both modes (the scan inputs, which the first ECO round mends).
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
