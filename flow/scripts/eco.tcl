@@ -392,8 +392,14 @@ proc set_signal_wire_rc {factor} {
             -capacitance [expr {$factor * $::wire_capacitance * [scene_scale $scene]}]
     }
 }
+# The weakest buffer is kept out of the design repair. On run H6 a fanout
+# buffer sg13g2_buf_1 that it put on eight loads of a grid read register
+# came out at 117 fF and 0.74 ns of slew on the extraction, where the
+# estimate had met setup, and the round lost 0.06 ns.
 set_signal_wire_rc 2
+set_dont_use sg13g2_buf_1
 repair_design
+unset_dont_use sg13g2_buf_1
 set_signal_wire_rc 1
 estimate_nets [changed_nets $block $record]
 
