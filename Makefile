@@ -180,12 +180,28 @@ define extract
 	    [ $$? -le 1 ]
 endef
 
+# A round whose start already meets every slack figure with the ECO's
+# margins and passes every slack and electrical item has nothing to repair,
+# so its start stands for it, with no router pass and no extraction.
+ECO_SETUP_MARGIN := $(shell sed -n 's/^set eco_setup_margin  *//p' flow/settings.tcl)
+ECO_HOLD_MARGIN  := $(shell sed -n 's/^set eco_hold_margin  *//p' flow/settings.tcl)
+
 define eco_round
+	python3 flow/scripts/eco_judge.py --met $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PNR)/$(1)_extracted/report.json \
+	    2>&1 | tee $(PNR)/$(2)_needed.log; needed=$${PIPESTATUS[0]}; \
+	if [ $$needed -eq 0 ]; then \
+	    rm -rf $(PNR)/$(2)_extracted; \
+	    cp $(PNR)/$(1).odb $(PNR)/$(2).odb && cp -r $(PNR)/$(1)_extracted $(PNR)/$(2)_extracted; \
+	    exit $$?; \
+	elif [ $$needed -ne 1 ]; then \
+	    exit 2; \
+	fi; \
 	$(3) ECO=$(2)_trial DATABASE=$(PNR)/$(1).odb SDC=constraints/func.sdc SCAN_SDC=constraints/scan.sdc OUT_DIR=$(PNR) \
 	    SPEF_DIR=$(PNR)/$(1)_extracted/parasitics \
-	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/$(2).log; exit $${PIPESTATUS[0]}
-	$(call extract,$(2)_trial,$(2)_trial_extracted)
-	rm -rf $(PNR)/$(2)_extracted
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(PNR)/$(2).log; [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	$(SIGNOFF_145) -D layout=$(PNR)/$(2)_trial --only parasitics,slack,electrical --out $(PNR)/$(2)_trial_extracted; \
+	    [ $$? -le 1 ] || exit 1; \
+	rm -rf $(PNR)/$(2)_extracted; \
 	python3 flow/scripts/eco_judge.py $(PNR)/$(1)_extracted/report.json $(PNR)/$(2)_trial_extracted/report.json \
 	    2>&1 | tee $(PNR)/$(2)_judge.log; status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ]; then \

@@ -5,10 +5,14 @@
 # =============================================================================
 #
 # Usage: eco_judge.py BEFORE_REPORT AFTER_REPORT
+#        eco_judge.py --met SETUP_MARGIN HOLD_MARGIN REPORT
 #
 # Both reports come from signoff run --only parasitics,slack,electrical on
 # the round's start and end databases. Exits 0 to keep the round, 1 to drop
-# it, and 2 when a report cannot be read or lacks a figure or item.
+# it, and 2 when a report cannot be read or lacks a figure or item. With
+# --met it exits 0 when the round's start leaves the repair nothing to do
+# (every setup and hold figure at its margin or above, every slack and
+# electrical item passed), and 1 otherwise.
 
 import json
 import re
@@ -48,7 +52,33 @@ def pins_over(item, path):
     return int(match.group(1))
 
 
+def met(setup_margin, hold_margin, path):
+    report, slacks = load(path)
+    misses = []
+    for name, value in sorted(slacks.items()):
+        margin = setup_margin if name.startswith("setup") else hold_margin
+        if value < margin:
+            misses.append(f"{name} {value:.4f} ns, below {margin:.4f} ns")
+    for check in ("slack", "electrical"):
+        for item in report["checks"][check]["items"]:
+            if item.get("status") != "pass":
+                misses.append(f"{item.get('name')} {item.get('status')}: {item.get('text', '')}")
+    for miss in misses:
+        print(f"to repair: {miss}")
+    if misses:
+        print(f"ECO ROUND NEEDED: {len(misses)} figures or items to repair")
+        sys.exit(1)
+    print(f"ECO ROUND NOT NEEDED: every slack at its margin, {len(slacks)} figures, every item passed")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--met":
+        try:
+            setup_margin, hold_margin = float(sys.argv[2]), float(sys.argv[3])
+        except ValueError:
+            fail(f"margins must be numbers: {sys.argv[2:4]}")
+        met(setup_margin, hold_margin, sys.argv[4])
+        return
     if len(sys.argv) != 3:
         fail("usage: eco_judge.py BEFORE_REPORT AFTER_REPORT")
     before_path, after_path = sys.argv[1:]
