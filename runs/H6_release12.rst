@@ -1,0 +1,83 @@
+.. ============================================================================
+.. H6_release12.rst
+.. Record of run H6, release 1.2 after the port fixes
+.. ============================================================================
+
+==========================================
+Run H6: release 1.2 with the port fixes
+==========================================
+
+Run H6 builds the design of the main line from synthesis in a clean clone,
+with an empty home and twelve threads. Its design inputs differ from run
+H5's (commit 441b531) in the sequencer's wait for a full capture buffer,
+STATUS.BUSY through the completion cycle, the SPI input budgets of the new
+locked limits (``spi_mosi`` 20 to 36 ns and ``spi_cs_n`` 20 ns from the
+rising edge of ``spi_sck``, chip-select bound 27.30 and 26.90 ns), and the
+trunk's double spacing at the widened stubs. The figures at 6.90 ns are
+the 145 MHz grade's, on the sign-off's extraction where so marked.
+
+1. Up to the routed database
+============================
+
+``make eco THREADS=12`` started at 19:16 in a clone of commit 02a5e71. The
+first stages ended as below; synthesis took five minutes.
+
+.. table:: Run H6's stage times up to routing
+
+   ==========================  ========
+   Stage ends                  time
+   ==========================  ========
+   synthesis                   19:21
+   placement                   19:28
+   resize                      19:30
+   clock tree                  19:38
+   global and detailed route   20:18
+   ==========================  ========
+
+At global route, after repair, setup was +0.02 ns and hold +0.03 ns at
+6.90 ns with no overflow, and 12 nets were routed over twice their pin box
+(worst 3.31 on ``net18997``, none on the 100 worst setup paths). The
+router left 0 violations and 0 antenna violations. On the sign-off's
+extraction the routed database read -0.0195 ns of setup at slow in func
+(4 endpoints), and -1.939 ns of hold at the scan inputs, which the ECO
+mends with delay cells.
+
+2. ECO
+======
+
+2.1 First round dropped
+-----------------------
+
+The first round on commit 02a5e71 repaired 5 slew, 6 capacitance and 9
+fanout violations of its own timer (27 buffers in 18 nets), then setup on
+its estimate (+0.040 ns). On the extraction the judge dropped it:
+
+.. code-block:: text
+
+   worse: setup_slack_func_slow_1p08V_125C_ns -0.0796 ns, was -0.0195 ns
+   ECO JUDGE DROP: 1 figures worse on the extraction
+
+The three worst paths start at ``core.detect.grid_bank1.read_data[5]``
+and pass the new fanout buffer ``fanout22123``, an ``sg13g2_buf_1`` that
+the design repair put on eight of the eleven loads of ``place20401``:
+
+.. code-block:: text
+
+   3   73.1731  0.1377  0.2557  3.4770 ^ place20401/X (sg13g2_buf_4)
+   8  117.3070  0.7441  0.6576  4.1347 ^ fanout22123/X (sg13g2_buf_1)
+
+The sign-off's own fanout count had passed on the routed database (at
+most 7 against 8), so nothing that the sign-off judges needed that
+buffer. Since the second and third rounds start from the same database
+and extraction, they would have repeated the first, and the make was
+stopped in the second round. Two changes followed:
+
+- The design repair in the ECO may not use ``sg13g2_buf_1`` (commit
+  d2a2681).
+- A round whose start meets every slack figure at the ECO's margins (setup
+  0.0 ns, hold 0.02 ns) and passes every slack and electrical item is
+  skipped, its start standing for it (``eco_judge.py --met``, commit
+  843e50f), which saves a router pass and an extraction.
+
+The clone was brought to commit 843e50f and ``make eco`` restarted at
+20:56 from the routed database, which those commits do not touch.

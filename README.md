@@ -66,18 +66,20 @@ its commit and the run that measured it.
 | SPI input budgets of the locked limits, counted from the rising edge of `spi_sck`: `spi_mosi` 20 to 36 ns, `spi_cs_n` 20 ns, chip-select bound 27.30 ns (26.90 ns at 145 MHz) | eecb83d | run H6 |
 | Bench runs beyond the sign-off bench's twelve (`tests/bench_runs.sh`, `make bench_runs`, in CI) | d8cc261 | `leftover` and `start_race` pass at 7.30 and 6.90 ns |
 | Trunk double spacing: the finish stage widens each stub where it keeps double spacing, and `trunk_check.tcl` measures the spacing of every trunk wire and via | 883e1c9 | run H6 |
+| ECO: the design repair may not use `sg13g2_buf_1`, and a round whose start meets every slack figure at the ECO's margins and passes every slack and electrical item is skipped | d2a2681, 843e50f | run H6: the first round on 02a5e71 had been dropped, a `buf_1` fanout buffer at 117 fF costing 0.06 ns on the extraction (`runs/H6_release12.rst`, section 2) |
 | The views, the own checks and the 145 MHz grade's checks run once its sign-off ends, beside the 137 MHz run (the 137 MHz run starts at least 40 minutes after the 145 MHz one, once 26 GB are free) | cbc70ee, 441b531 | run H6 |
 
 ### Run H6
 
 Run H6 (`runs/H6_release12.rst`) builds the present design from synthesis
-in a clean clone: `make eco THREADS=12` of commit 02a5e71 (the RTL,
-constraints and flow scripts up to the ECO rounds are those of the main
-line), then `make signoff RECORD=--record THREADS=12 SIGNOFF_STAGGER=2400`
-after the clone was brought to the main line's commit of its start, with
-an empty home. At global route after repair setup was +0.02 ns and hold
-+0.03 ns at 6.90 ns; routed, on the extraction, setup -0.019 ns before
-the ECO rounds. The rest of the run was under way at this commit.
+in a clean clone with an empty home: `make eco THREADS=12` of commit
+02a5e71 to the routed database, whose stages the later commits do not
+touch, then the ECO rounds of commit 843e50f, then `make signoff
+RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800` after the clone was
+brought to the main line's commit of its start. At global route after
+repair setup was +0.02 ns and hold +0.03 ns at 6.90 ns; routed, on the
+extraction, setup -0.0195 ns before the ECO rounds. The rest of the run
+was under way at this commit.
 
 ### Open for release 1.2
 
