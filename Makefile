@@ -218,15 +218,15 @@ $(PNR)/9_eco.odb: $(PNR)/8_route.odb $(STAMPS)/eco.sha
 	$(call eco_round,8_route,9_eco)
 
 $(PNR)/9_eco2.odb: $(PNR)/9_eco.odb
-	$(call eco_round,9_eco,9_eco2)
+	$(call eco_round,9_eco,9_eco2,ECO_FANOUT_HOLD=1)
 
 $(PNR)/9_eco3.odb: $(PNR)/9_eco2.odb
-	$(call eco_round,9_eco2,9_eco3)
+	$(call eco_round,9_eco2,9_eco3,ECO_FANOUT_HOLD=1)
 
 # The last round puts a delay cell in front of each hold endpoint that still
 # fails on the extraction and that its repair left alone
 $(PNR)/9_eco4.odb: $(PNR)/9_eco3.odb
-	$(call eco_round,9_eco3,9_eco4,ECO_HOLD_DELAYS=1)
+	$(call eco_round,9_eco3,9_eco4,ECO_HOLD_DELAYS=1 ECO_FANOUT_HOLD=1)
 
 # -----------------------------------------------------------------------------
 # Final views and GDS

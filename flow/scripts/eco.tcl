@@ -392,15 +392,45 @@ proc set_signal_wire_rc {factor} {
             -capacitance [expr {$factor * $::wire_capacitance * [scene_scale $scene]}]
     }
 }
-# The weakest buffer is kept out of the design repair. On run H6 a fanout
-# buffer sg13g2_buf_1 that it put on eight loads of a grid read register
-# came out at 117 fF and 0.74 ns of slew on the extraction, where the
-# estimate had met setup, and the round lost 0.06 ns.
+# The design repair also splits every net over the Liberty fanout limit of
+# 8, which the sign-off does not count that way, and on run H6 its fanout
+# buffers on a grid read register's net cost 0.06 ns (sg13g2_buf_1 at
+# 117 fF) and then 0.05 ns of setup on the extraction, where the estimate
+# had met it. From the second round on (ECO_FANOUT_HOLD), a net on a
+# near-failing setup path with more than 8 loads is therefore held out of
+# the design repair, and the weakest buffer is kept out of it in every round.
+set fanout_held {}
+set fanout_ends {}
+if {[info exists ::env(ECO_FANOUT_HOLD)]} {
+    set fanout_ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                         -slack_max $eco_detour_slack]
+}
+foreach end $fanout_ends {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$loads > 8 && [lsearch -exact $fanout_held $net] < 0} {
+            $net setDoNotTouch 1
+            lappend fanout_held $net
+            puts "ECO: [$net getName] ($loads loads) on a path of [format %.3f [get_property $end slack]] ns held out of the design repair"
+        }
+    }
+}
 set_signal_wire_rc 2
 set_dont_use sg13g2_buf_1
 repair_design
 unset_dont_use sg13g2_buf_1
 set_signal_wire_rc 1
+foreach net $fanout_held {
+    $net setDoNotTouch 0
+}
 estimate_nets [changed_nets $block $record]
 
 foreach {scene port value} $case_values {
