@@ -396,14 +396,17 @@ proc set_signal_wire_rc {factor} {
 # 8, which the sign-off does not count that way, and on run H6 its fanout
 # buffers on a grid read register's net cost 0.06 ns (sg13g2_buf_1 at
 # 117 fF) and then 0.05 ns of setup on the extraction, where the estimate
-# had met it. From the second round on (ECO_FANOUT_HOLD), a net on a
-# near-failing setup path with more than 8 loads is therefore held out of
-# the design repair, and the weakest buffer is kept out of it in every round.
+# had met it. A split adds a buffer stage of 0.2 to 0.4 ns at slow to every
+# path through the net, so from the second round on (ECO_FANOUT_HOLD) a net
+# with more than 8 loads on a setup path within 0.5 ns of failing is held
+# out of the design repair. The weakest buffer is kept out of it in every
+# round.
+set eco_fanout_slack 0.5
 set fanout_held {}
 set fanout_ends {}
 if {[info exists ::env(ECO_FANOUT_HOLD)]} {
     set fanout_ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-                         -slack_max $eco_detour_slack]
+                         -slack_max $eco_fanout_slack]
 }
 foreach end $fanout_ends {
     foreach point [get_property $end points] {
