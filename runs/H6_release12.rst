@@ -81,3 +81,34 @@ stopped in the second round. Two changes followed:
 
 The clone was brought to commit 843e50f and ``make eco`` restarted at
 20:56 from the routed database, which those commits do not touch.
+
+2.2 Second round dropped
+------------------------
+
+The first round of 843e50f was kept at 21:27: setup -0.0195 to +0.0386 ns
+at slow in func, hold at fast +0.0058 ns in func and +0.0195 ns in scan,
+and one slew pin left (``core.detect.grid_bank1.macro/A_DIN[45]``,
+0.6164 ns against 0.5952 ns). The second round repaired that pin and one
+fanout violation, with one buffer, and the judge dropped it at 21:42:
+
+.. code-block:: text
+
+   worse: setup_slack_func_slow_1p08V_125C_ns -0.0097 ns, was 0.0000 ns
+   worse: setup/func/slow_1p08V_125C failed: -0.009709 ns (at least 0),
+       core.detect.grid_bank1.read_data[5]$_DFF_P_/Q to core.detect.write_carry[2]$_DFF_P_/D
+
+Its fanout repair had split ``net22122``, the 10-load net of the first
+round's ``fanout22123`` (now ``sg13g2_buf_2``), once more, and the new
+``sg13g2_buf_2`` drove 8 loads at 129 fF with 0.417 ns of slew. The third
+round would have repeated the second from the same start. From the second
+round on, a net with more than 8 loads on a setup path within 0.5 ns of
+failing is now held out of the design repair (``ECO_FANOUT_HOLD``, commits
+581dad6 and c42be24; a first bound of 0.2 ns missed ``net22122``, whose
+path stood at +0.249 ns). The first round's code path is unchanged, so in
+the clone the stamp of the ECO inputs was rewritten and the first round's
+database touched to keep it, and the second to fourth rounds were removed
+and rerun from 21:55:
+
+.. code-block:: text
+
+   ECO: net22122 (10 loads) on a path of 0.249 ns held out of the design repair
