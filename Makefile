@@ -221,12 +221,12 @@ $(PNR)/9_eco2.odb: $(PNR)/9_eco.odb
 	$(call eco_round,9_eco,9_eco2,ECO_FANOUT_HOLD=1)
 
 $(PNR)/9_eco3.odb: $(PNR)/9_eco2.odb
-	$(call eco_round,9_eco2,9_eco3,ECO_FANOUT_HOLD=1)
+	$(call eco_round,9_eco2,9_eco3,ECO_FANOUT_HOLD=1 ECO_FANOUT_SIZE=1)
 
 # The last round puts a delay cell in front of each hold endpoint that still
 # fails on the extraction and that its repair left alone
 $(PNR)/9_eco4.odb: $(PNR)/9_eco3.odb
-	$(call eco_round,9_eco3,9_eco4,ECO_HOLD_DELAYS=1 ECO_FANOUT_HOLD=1)
+	$(call eco_round,9_eco3,9_eco4,ECO_HOLD_DELAYS=1 ECO_FANOUT_HOLD=1 ECO_FANOUT_SIZE=1)
 
 # -----------------------------------------------------------------------------
 # Final views and GDS

@@ -431,8 +431,28 @@ set_dont_use sg13g2_buf_1
 repair_design
 unset_dont_use sg13g2_buf_1
 set_signal_wire_rc 1
+
+# A held net keeps all its loads, so from the third round on
+# (ECO_FANOUT_SIZE) a buffer that drives one is sized up to sg13g2_buf_8,
+# which also shortens the near-failing path. On run H6 the second round
+# left net22122 behind an sg13g2_buf_2 with 0.6164 ns of slew at an SRAM
+# data input (limit 0.5952 ns).
 foreach net $fanout_held {
     $net setDoNotTouch 0
+    if {![info exists ::env(ECO_FANOUT_SIZE)]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] && $drive < 8 && ![$driver isDoNotTouch]} {
+            $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            puts "ECO: [$driver getName] on [$net getName] sized from $master to sg13g2_buf_8"
+        }
+    }
 }
 estimate_nets [changed_nets $block $record]
 
