@@ -112,3 +112,20 @@ and rerun from 21:55:
 .. code-block:: text
 
    ECO: net22122 (10 loads) on a path of 0.249 ns held out of the design repair
+
+2.3 Second round kept, third round sizes the held driver
+--------------------------------------------------------
+
+With the hold-out, the second round was kept at 22:12 (setup unchanged at
++0.0386 ns, hold at fast +0.0109 ns in func and +0.0143 ns in scan), but
+the slew pin at ``core.detect.grid_bank1.macro/A_DIN[45]`` stayed at
+0.6164 ns: it is a load of the held ``net22122``. From the third round on,
+a buffer that drives a held net is sized up to ``sg13g2_buf_8``
+(``ECO_FANOUT_SIZE``, commit cd83fcc), which needs no split. The stamp was
+rewritten and the first two rounds' databases touched as before, and the
+third round started at 22:13:
+
+.. code-block:: text
+
+   ECO: net22122 (10 loads) on a path of 0.221 ns held out of the design repair
+   ECO: fanout22123 on net22122 sized from sg13g2_buf_2 to sg13g2_buf_8
