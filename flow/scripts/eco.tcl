@@ -454,6 +454,46 @@ foreach net $fanout_held {
         }
     }
 }
+
+# In the last round (ECO_HOLD_DELAYS), an inverter or buffer that drives a
+# pin still over its slew limit is sized up to four times its drive, at most
+# 8. On run H6 the design repair left core.detect.grid_bank1.macro/A_DIN[45]
+# at 0.6164 ns (limit 0.5952 ns) behind an sg13g2_inv_1 through three
+# rounds, with nothing inserted.
+if {[info exists ::env(ECO_HOLD_DELAYS)]} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    set sized {}
+    foreach line [split $slew_report \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[lsearch -exact $sized $driver] >= 0 || [$driver isDoNotTouch]
+                || ![regexp {^sg13g2_(inv|buf)_([0-9]+)$} $master -> kind drive] || $drive >= 8} {
+                continue
+            }
+            set stronger sg13g2_${kind}_[expr {min(4 * $drive, 8)}]
+            $driver swapMaster [[ord::get_db] findMaster $stronger]
+            lappend sized $driver
+            puts "ECO: [$driver getName] sized from $master to $stronger for the slew at $name"
+        }
+    }
+}
 estimate_nets [changed_nets $block $record]
 
 foreach {scene port value} $case_values {
