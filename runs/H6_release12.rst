@@ -129,3 +129,22 @@ third round started at 22:13:
 
    ECO: net22122 (10 loads) on a path of 0.221 ns held out of the design repair
    ECO: fanout22123 on net22122 sized from sg13g2_buf_2 to sg13g2_buf_8
+
+2.4 Fourth round sizes the driver of the last slew pin
+------------------------------------------------------
+
+The third round was kept at 22:28 (setup +0.0386 ns, hold at fast
++0.0143 ns in func and scan), and the slew pin at
+``core.detect.grid_bank1.macro/A_DIN[45]`` stood at 0.6164 ns still:
+``net22122`` is not its net. Its driver is ``_195799_``, an
+``sg13g2_inv_1`` about 170 um from the pin, on
+``core.detect.grid_bank1.write_data[45]``, and the design repair reported
+the violation and inserted nothing in any round. In the last round an
+inverter or buffer that drives a pin still over its slew limit is now
+sized up to four times its drive, at most 8 (commit 4a58c75). The first three
+rounds' databases were touched as before, and the fourth round started at
+22:31:
+
+.. code-block:: text
+
+   ECO: _195799_ sized from sg13g2_inv_1 to sg13g2_inv_4 for the slew at core.detect.grid_bank1.macro/A_DIN[45]
