@@ -137,8 +137,8 @@ The third round was kept at 22:28 (setup +0.0386 ns, hold at fast
 +0.0143 ns in func and scan), and the slew pin at
 ``core.detect.grid_bank1.macro/A_DIN[45]`` stood at 0.6164 ns still:
 ``net22122`` is not its net. Its driver is ``_195799_``, an
-``sg13g2_inv_1`` about 170 um from the pin, on
-``core.detect.grid_bank1.write_data[45]``, and the design repair reported
+``sg13g2_inv_1`` on ``core.detect.grid_bank1.write_data[45]``, and the
+design repair reported
 the violation and inserted nothing in any round. In the last round an
 inverter or buffer that drives a pin still over its slew limit is now
 sized up to four times its drive, at most 8 (commit 4a58c75). The first three
