@@ -434,9 +434,8 @@ set_signal_wire_rc 1
 
 # A held net keeps all its loads, so from the third round on
 # (ECO_FANOUT_SIZE) a buffer that drives one is sized up to sg13g2_buf_8,
-# which also shortens the near-failing path. On run H6 the second round
-# left net22122 behind an sg13g2_buf_2 with 0.6164 ns of slew at an SRAM
-# data input (limit 0.5952 ns).
+# which also shortens the near-failing path. On run H6 the held net22122
+# had ten loads behind an sg13g2_buf_2 on a path at +0.22 ns.
 foreach net $fanout_held {
     $net setDoNotTouch 0
     if {![info exists ::env(ECO_FANOUT_SIZE)]} {
