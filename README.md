@@ -66,20 +66,31 @@ its commit and the run that measured it.
 | SPI input budgets of the locked limits, counted from the rising edge of `spi_sck`: `spi_mosi` 20 to 36 ns, `spi_cs_n` 20 ns, chip-select bound 27.30 ns (26.90 ns at 145 MHz) | eecb83d | run H6 |
 | Bench runs beyond the sign-off bench's twelve (`tests/bench_runs.sh`, `make bench_runs`, in CI) | d8cc261 | `leftover` and `start_race` pass at 7.30 and 6.90 ns |
 | Trunk double spacing: the finish stage widens each stub where it keeps double spacing, and `trunk_check.tcl` measures the spacing of every trunk wire and via | 883e1c9 | run H6 |
-| ECO: the design repair may not use `sg13g2_buf_1`, and a round whose start meets every slack figure at the ECO's margins and passes every slack and electrical item is skipped | d2a2681, 843e50f | run H6: the first round on 02a5e71 had been dropped, a `buf_1` fanout buffer at 117 fF costing 0.06 ns on the extraction (`runs/H6_release12.rst`, section 2) |
+| ECO: the design repair may not use `sg13g2_buf_1`; a round whose start meets every slack figure at the ECO's margins and passes every slack and electrical item is skipped; from the second round a net with more than 8 loads on a setup path within 0.5 ns of failing is held out of the design repair, and from the third its driving buffer is sized to `sg13g2_buf_8`; in the last round an inverter or buffer that drives a pin still over its slew limit is sized up | d2a2681, 843e50f, 581dad6, c42be24, cd83fcc, 4a58c75 | run H6: two rounds had been dropped for fanout buffers that cost 0.06 and 0.05 ns on the extraction, and one slew pin had stayed over through three rounds (`runs/H6_release12.rst`, section 2) |
 | The views, the own checks and the 145 MHz grade's checks run once its sign-off ends, beside the 137 MHz run (the 137 MHz run starts at least 40 minutes after the 145 MHz one, once 26 GB are free) | cbc70ee, 441b531 | run H6 |
 
 ### Run H6
 
 Run H6 (`runs/H6_release12.rst`) builds the present design from synthesis
-in a clean clone with an empty home: `make eco THREADS=12` of commit
-02a5e71 to the routed database, whose stages the later commits do not
-touch, then the ECO rounds of commit 843e50f, then `make signoff
-RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800` after the clone was
-brought to the main line's commit of its start. At global route after
-repair setup was +0.02 ns and hold +0.03 ns at 6.90 ns; routed, on the
-extraction, setup -0.0195 ns before the ECO rounds. The rest of the run
-was under way at this commit.
+in a clean clone with an empty home and twelve threads: `make eco` of
+commit 02a5e71 to the routed database, the ECO rounds of the commits up to
+4a58c75 (section 2 of the record gives the two dropped rounds that led to
+them, and how the rounds already made were kept), then `make signoff
+RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800` at commit 5014e83 from
+22:47. Commit 2885514 changes only a comment of the ECO script after it.
+
+| Stage | Setup at slow, func (6.90 ns) | Hold at fast, func and scan | Other |
+|---|---|---|---|
+| Global route, after repair | +0.02 ns | +0.03 ns | no overflow, 12 nets over twice their pin box |
+| Routed, sign-off extraction | -0.0195 ns | -0.0527 and -0.9718 ns | 0 router and antenna violations |
+| ECO round 1 (kept) | +0.0386 ns | +0.0058 and +0.0195 ns | one slew pin over |
+| ECO round 2 (kept) | +0.0386 ns | +0.0109 and +0.0143 ns | one slew pin over |
+| ECO round 3 (kept) | +0.0386 ns | +0.0143 and +0.0143 ns | one slew pin over |
+| ECO round 4 (kept) | +0.0385 ns | +0.0198 and +0.0246 ns | no slew, capacitance or fanout pin over |
+
+The finish stage widened 12 trunk stubs to 0.40 um, the nearest other net
+0.440 um from them (double spacing 0.42 um). The rest of the run was under
+way at this commit.
 
 ### Open for release 1.2
 
