@@ -101,6 +101,9 @@ the stage does not give.
    H6    02a5e71     clock tree  +0.01       0.0         +0.03      -         -    -               H6_release12
    H6    02a5e71     global rt   +0.02       0.0         +0.03      0         -    52% of 2,015    H6_release12
    H6    02a5e71     detail rt   -0.019      -           -1.939     -         0    -               H6_release12
+   H6x   02a5e71     ECO 1       -0.080      -           -0.0047    -         0    -               H6_release12
+   H6    843e50f     ECO 1       +0.0386     0.0         +0.0058    -         0    -               H6_release12
+   H6    4a58c75     ECO 4       +0.0385     0.0         +0.0198    -         0    -               H6_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -127,7 +130,10 @@ faults at the ports, the SPI budgets and the trunk spacing: a clean clone
 of commit 02a5e71 through the ECO rounds with twelve threads, then the
 main line's commit for the finish stage and the sign-off. Its routed row
 is the sign-off's extraction at 6.90 ns, whose hold column is the worst
-of both modes (the scan inputs, which the first ECO round mends).
+of both modes (the scan inputs, which the first ECO round mends). Its ECO
+rows are the extraction too, with the hold column the fast corner's in
+func. H6x is the first round of 02a5e71, which the judge dropped; the
+rounds of the later commits are in the record.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
