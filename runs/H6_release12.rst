@@ -148,3 +148,52 @@ rounds' databases were touched as before, and the fourth round started at
 .. code-block:: text
 
    ECO: _195799_ sized from sg13g2_inv_1 to sg13g2_inv_4 for the slew at core.detect.grid_bank1.macro/A_DIN[45]
+
+.. table:: ECO rounds of run H6 on the sign-off's extraction, 145 MHz configuration
+
+   ==============================  ==========  ==========  ==========  ==========  ==========
+   Figure                          routed      round 1     round 2     round 3     round 4
+   ==============================  ==========  ==========  ==========  ==========  ==========
+   setup, func, slow               -0.0195     +0.0386     +0.0386     +0.0386     +0.0385
+   hold, func, fast                -0.0527     +0.0058     +0.0109     +0.0143     +0.0198
+   hold, scan, fast                -0.9718     +0.0195     +0.0143     +0.0143     +0.0246
+   slew pins over, func, slow      4           1           1           1           0
+   judge                           -           keep        keep        keep        keep
+   ==============================  ==========  ==========  ==========  ==========  ==========
+
+Round 1 is that of commit 843e50f, rounds 2 to 4 those of commits c42be24,
+cd83fcc and 4a58c75. The fourth round ended at 22:45 and ``make eco``
+exited 0.
+
+3. Finish stage
+===============
+
+``make signoff RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800`` started at
+22:47 in the clone at commit 5014e83, and its stamps left every stage up to
+the fourth ECO round as it was. The finish stage widened 106 top straps
+and 12 trunk stubs, each centred, the nearest other net 0.440 um from any
+of them:
+
+.. code-block:: text
+
+   Trunk stub: clock_trunk_net_3 Metal2 from (1380.480 1782.480) to (1381.920 1782.480)
+       now 0.400 um wide, 0.440 um from the nearest other net
+   Trunk stubs widened: 12
+
+Its own report on its extraction read +0.0326 ns of setup and +0.0197 ns
+of hold. ``trunk_check.tcl`` on the final database, run by hand in the
+clone at 22:52 beside the GDS step:
+
+.. code-block:: text
+
+   spacing: 213 trunk shapes on Metal2 to Metal5 against 1127645 shapes of other nets,
+       213 at double spacing or more, nearest other net 0.440 um (clock_gate_feed from
+       clock_trunk_net_3 on Metal2)
+   TRUNK CHECK PASS: 5 trunk nets at double width and spacing, 0 pin-access stubs over
+       their pins, 12 inside patches
+
+No delay cell stands on ``spi_mosi`` or ``spi_cs_n``: the pad output of
+``spi_mosi`` drives an ``sg13g2_and2_1`` and an ``sg13g2_inv_1``, and that
+of ``spi_cs_n`` the first stage of its synchronizer and an
+``sg13g2_o21ai_1``. The layout picture ``runs/teesta_acq_H6_routed.png``
+was drawn from the final DEF with the command of ``make image_routed``.
