@@ -359,9 +359,9 @@ nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
 check, the SRAM enable and clock gate check, and the bench runs `leftover`
 and `start_race` at both grades (`tests/bench_runs.sh`). On a clean clone
-of commit d8cc261, `.ci/run` with an empty home passed in 36 minutes
-(2,173 s) with eight threads, while run H6's flow (twelve threads) shared
-the machine.
+of commit 2b2d7f3, `.ci/run` with an empty home passed in 32 minutes
+(1,901 s) with eight threads, while run H6's GDS step and 145 MHz sign-off
+shared the machine (on d8cc261, beside run H6's flow: 2,173 s).
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
