@@ -197,3 +197,87 @@ No delay cell stands on ``spi_mosi`` or ``spi_cs_n``: the pad output of
 of ``spi_cs_n`` the first stage of its synchronizer and an
 ``sg13g2_o21ai_1``. The layout picture ``runs/teesta_acq_H6_routed.png``
 was drawn from the final DEF with the command of ``make image_routed``.
+
+4. Sign-off
+===========
+
+The GDS was written at 23:27, and the 145 MHz sign-off started with
+fourteen threads, the strict antenna deck beside it. Every check but
+``drc`` had ended by 23:53 (log ``build/signoff_145.log``):
+
+.. code-block:: text
+
+   PASS  design, size, placement, structure, bench, antenna, grid, parasitics,
+         electrical (19 of 19), slack (39 of 39), corners, crossings, equiv, clocks,
+         constrained, sdc, macros, exceptions, coverage, gatesim, power, ir, rtl
+   OPEN  mutants      0 of 2 items passed (25 of 30 and 13 of 20 caught)
+   OPEN  routing      5 of 6 items passed
+         fail top_layer: 44 nets above Metal5: clk on TopMetal2 at 2337.000 2650.000 um, ...
+   N/A   rebuilt, frozen, lock
+
+``routing`` fails only its ``top_layer`` tool item again, tried once more on
+this database with signoff 1.6d: the 44 bond pads' own TopMetal2 pins. The
+mutant check draws the same twelve survivors as before. Worst slack of each
+mode and corner in the sign-off's own reports (``timing/MODE/CORNER``), in
+ns:
+
+.. table:: Run H6's final database, 145 MHz sign-off timing
+
+   ====================  ==========  ==========
+   Mode, corner          setup       hold
+   ====================  ==========  ==========
+   func, slow            +0.0326     +0.0694
+   func, typical         +2.5727     +0.0646
+   func, fast            +3.1653     +0.0197
+   scan, slow            +0.4673     +0.2114
+   scan, typical         +3.0736     +0.1003
+   scan, fast            +4.4421     +0.0246
+   ====================  ==========  ==========
+
+The worst setup path at slow in func is the finish stage's +0.0326 ns. The
+``spi_mosi`` path to ``core.spi.write_data[0]`` meets its setup check at
+slow by +3.03 ns with the input delay of 36 ns (pad 0.96 ns, 0.49 ns of
+logic, against 1.34 ns of ``spi_sck`` insertion). Static drop: VDD 1.22%
+and VSS 0.97% at the 145 MHz grade's peak, against 1.6%.
+
+5. Own checks run by hand
+=========================
+
+The own checks that need only the final database or the 145 MHz run's
+extraction were run by hand in the clone from 23:36, in work folders of
+their own, with the commands of ``make signoff``. ``make views`` (four
+threads, the 145 MHz run's extraction):
+
+.. code-block:: text
+
+   VIEWS CHECK PASS: 44 signals and 4 supplies agree in every view, teesta_acq at 7.30 ns,
+       teesta_acq_145 at 6.90 ns
+
+Clock check at 6.90 ns, floorplan check, scan shift and four-state check:
+
+.. code-block:: text
+
+   CLOCK func slow insertion 2.651 ns spread 0.521 ns
+   CLOCK func typical insertion 1.752 ns spread 0.364 ns
+   CLOCK func fast insertion 1.236 ns spread 0.264 ns
+   CLOCK scan slow insertion 2.651 ns spread 0.521 ns
+   CLOCK scan typical insertion 1.752 ns spread 0.364 ns
+   CLOCK scan fast insertion 1.236 ns spread 0.264 ns
+   CLOCK CHECK PASS
+   MISS  hold delays at SRAM inputs 422 delay cells, 3 reach an SRAM input and other logic
+         hold22011 hold22010 hold22004
+   FLOORPLAN CHECK FAILED: 1 misses
+   SCAN PASS: 4 chains, 3290 shift cycles at 25 MHz
+   XCHECK PASS: irq=0 done=0 spi_miso=0 scan_out=0000 at 4290.00 ns
+
+The floorplan check's only miss is the rule of design review V10. The three
+``sg13g2_dlygate4sd3_1`` cells were added by the first ECO round's hold
+repair on the ``write_data`` nets of ``core.capture.capture_buffer0``
+(bits 26, 29 and 33). Each drives the scan input of the next
+``read_data`` flop, the shift path that needed the delay, and a buffer
+(``place19616``, ``place19610``, ``place19600``) towards the SRAM, so the
+SRAM's data input takes the delay as well. The sign-off's timing passes with
+it; the check fails, and the layout does not meet that target. No ECO rule
+keeps the hold repair off a net that also reaches an SRAM input. The
+electromigration check needs the sign-off's report, which is written at
+the end of the run, and had not run at this point.
