@@ -274,9 +274,10 @@ The floorplan check's only miss is the rule of design review V10. The three
 ``sg13g2_dlygate4sd3_1`` cells were added by the first ECO round's hold
 repair on the ``write_data`` nets of ``core.capture.capture_buffer0``
 (bits 26, 29 and 33). Each drives the scan input of the next
-``read_data`` flop, the shift path that needed the delay, and a buffer
-(``place19616``, ``place19610``, ``place19600``) towards the SRAM, so the
-SRAM's data input takes the delay as well. The sign-off's timing passes with
+``read_data`` flop, the shift path that needed the delay, and a
+placement buffer (``place19616``, ``place19610``, ``place19600``, each an
+``sg13g2_buf_1`` into another buffer), through which the check traced the
+net to the SRAM's data input, so that input takes the delay as well. The sign-off's timing passes with
 it; the check fails, and the layout does not meet that target. No ECO rule
 keeps the hold repair off a net that also reaches an SRAM input. The
 electromigration check needs the sign-off's report, which is written at
