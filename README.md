@@ -426,7 +426,8 @@ it took 5 hours 9 minutes (run G1, commit 00dac68: to detailed routing 70
 minutes, ECO 71, finish and GDS 28, the whole sign-off 126, views and own
 checks 14; that commit's `make signoff` did not yet run the strict antenna
 deck, which was run by hand on its GDS). `doc/integration.rst` takes its
-figures from run E3, which runs E4 and E5 repeat.
+figures from run H6 where that run has them, and says which are not yet
+measured.
 
 `make eco_metal ECO_METAL_PATCH=eco/NAME.patch` makes a metal-only change
 on the final database: it applies the RTL patch to a copy, resynthesizes
