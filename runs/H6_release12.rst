@@ -282,3 +282,38 @@ it; the check fails, and the layout does not meet that target. No ECO rule
 keeps the hold repair off a net that also reaches an SRAM input. The
 electromigration check needs the sign-off's report, which is written at
 the end of the run, and had not run at this point.
+
+6. The 137 MHz sign-off
+=======================
+
+The 137 MHz sign-off started at 00:13 with seven threads, once 26 GB were
+free:
+
+.. code-block:: text
+
+   stagger_wait.sh: 2741 s after the first run's start, 26 GB available: starting
+
+Its processes were marked as the first victims of the kernel's
+out-of-memory killer by a watcher started by hand, so that a shortage
+would end it rather than the 145 MHz run. By 00:36 these checks had
+passed: design, size, structure, bench, crossings, placement, equiv,
+parasitics, electrical (19 of 19), slack (39 of 39), corners, antenna,
+grid, coverage, exceptions, constrained, clocks, sdc, macros, gatesim and
+power; ``routing`` failed only its ``top_layer`` tool item.
+
+.. table:: Run H6's final database, 137 MHz sign-off timing
+
+   ====================  ==========  ==========
+   Mode, corner          setup       hold
+   ====================  ==========  ==========
+   func, slow            +0.4326     +0.0694
+   func, typical         +2.9727     +0.0646
+   func, fast            +3.3653     +0.0197
+   scan, slow            +0.8673     +0.2114
+   scan, typical         +3.4736     +0.1003
+   scan, fast            +4.8421     +0.0246
+   ====================  ==========  ==========
+
+The clock check at 7.30 ns, run by hand from this run's extraction, gives
+the same figures as at 6.90 ns and passes; the floorplan check at 7.30 ns
+fails on the same three shared hold delays.

@@ -91,34 +91,36 @@ RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800` at commit 5014e83 from
 
 The finish stage widened 12 trunk stubs to 0.40 um, the nearest other net
 0.440 um from them (double spacing 0.42 um). The GDS was written at 23:27
-and the 145 MHz sign-off started; the 137 MHz one waits for the stagger and
-26 GB of free memory. Results at this commit (`runs/H6_release12.rst`,
+and the 145 MHz sign-off started; the 137 MHz one started at 00:13, once
+26 GB were free. Results at this commit (`runs/H6_release12.rst`,
 sections 4 and 5):
 
 | Check | 145 MHz grade (6.90 ns) | 137 MHz grade (7.30 ns) |
 |---|---|---|
-| Setup at slow, func and scan | +0.0326 and +0.4673 ns | not started |
-| Hold at fast, func and scan | +0.0197 and +0.0246 ns | not started |
-| `slack`, `electrical` | 39 of 39, 19 of 19 | not started |
-| `spi_mosi` setup at slow (input delay 36 ns) | +3.03 ns | not started |
-| Static IR drop, VDD and VSS | 1.22% and 0.97% | not started |
-| `equiv`, `rtl`, `gatesim`, `power`, `ir`, `crossings`, `clocks` and 16 more | pass | not started |
-| `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again | not started |
-| `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | not started |
-| `drc`, `lvs` | running | not started |
+| Setup at slow, func and scan | +0.0326 and +0.4673 ns | +0.4326 and +0.8673 ns |
+| Hold at fast, func and scan | +0.0197 and +0.0246 ns | +0.0197 and +0.0246 ns |
+| `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
+| `spi_mosi` setup at slow (input delay 36 ns) | +3.03 ns | the same path, independent of the core clock |
+| Static IR drop, VDD and VSS | 1.22% and 0.97% | running |
+| `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 14 more | pass | pass |
+| `rtl`, `ir` | pass | running |
+| `lvs` | passes (26 of 26) | running |
+| `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again | the same |
+| `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | running |
+| `drc` | running (its single-thread deck is the long pole) | running |
 | Verdict | none yet | none yet |
 
 Own checks, run by hand in the clone beside the sign-off with the
 commands of `make signoff`: the views check passes (44 signals and 4
 supplies agree in every view, both grades), the trunk check passes (double
-width and spacing, nearest other net 0.440 um), the clock check at
-6.90 ns passes (spread 0.521 ns and insertion 2.651 ns at slow, in func and
+width and spacing, nearest other net 0.440 um), the clock check passes at
+both grades (spread 0.521 ns and insertion 2.651 ns at slow, in func and
 scan), scan shift passes (4 chains, 3,290 cycles) and the four-state check
-passes. **The floorplan check fails on one item**: 3 of 422 SRAM input
-hold delay cells also reach other logic (`hold22004`, `hold22010`,
-`hold22011`, added by the first ECO round's hold repair on the scan path
-of `core.capture.capture_buffer0`'s write data; review V10).
-Electromigration needs the sign-off's final report and had not run.
+passes. **The floorplan check fails on one item at both grades**: 3 of
+422 SRAM input hold delay cells also reach other logic (`hold22004`,
+`hold22010`, `hold22011`, added by the first ECO round's hold repair on the
+scan path of `core.capture.capture_buffer0`'s write data; review V10).
+Electromigration needs each sign-off's final report and had not run.
 
 ### Open for release 1.2
 
