@@ -101,10 +101,11 @@ sections 4 and 5):
 | Hold at fast, func and scan | +0.0197 and +0.0246 ns | +0.0197 and +0.0246 ns |
 | `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
 | `spi_mosi` setup at slow (input delay 36 ns) | +3.03 ns | the same path, independent of the core clock |
-| Static IR drop, VDD and VSS | 1.22% and 0.97% | running |
+| Static IR drop, VDD and VSS | 1.22% and 0.97% | 1.15% and 0.92% |
 | `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 14 more | pass | pass |
-| `rtl`, `ir` | pass | running |
-| `lvs` | passes (26 of 26) | running |
+| `ir` | pass | pass |
+| `rtl` | pass | running |
+| `lvs` | passes (26 of 26) | passes (26 of 26) |
 | `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again | the same |
 | `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | running |
 | `drc` | running (its single-thread deck is the long pole) | running |
