@@ -314,7 +314,7 @@ power; ``routing`` failed only its ``top_layer`` tool item.
    scan, fast            +4.8421     +0.0246
    ====================  ==========  ==========
 
-By 00:56 ``ir`` (VDD 1.15% and VSS 0.92% at the 137 MHz grade's peak)
+By 00:56 ``ir`` (VDD 1.15% and VSS 0.91% at the 137 MHz grade's peak)
 and ``lvs`` (26 of 26) had passed too; ``rtl``, ``mutants`` and ``drc``
 were running. At 145 MHz ``lvs`` passed 26 of 26 at 00:20.
 

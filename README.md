@@ -101,7 +101,7 @@ sections 4 and 5):
 | Hold at fast, func and scan | +0.0197 and +0.0246 ns | +0.0197 and +0.0246 ns |
 | `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
 | `spi_mosi` setup at slow (input delay 36 ns) | +3.03 ns | the same path, independent of the core clock |
-| Static IR drop, VDD and VSS | 1.22% and 0.97% | 1.15% and 0.92% |
+| Static IR drop, VDD and VSS | 1.22% and 0.97% | 1.15% and 0.91% |
 | `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 14 more | pass | pass |
 | `ir` | pass | pass |
 | `rtl` | pass | running |
