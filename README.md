@@ -33,7 +33,10 @@ grade on one database built at 6.90 ns, is in progress and not released.
 Its design inputs on the main line now also hold the mends of two faults
 seen at the ports, the SPI input budgets of the new locked limits and the
 trunk's double spacing (section "Release 1.2"). Run H6 lays them out from
-synthesis; its state is given in that section. Run H5 (commit 441b531,
+synthesis. At the last commit the sign-offs of both grades had passed every
+check that had ended, with only the two rows of release 1.1 open, and
+their DRC was still running; the own floorplan check fails at both grades
+on three shared SRAM input hold delays. Run H5 (commit 441b531,
 `runs/H5_release12.rst`) was made before these changes and is not a
 release run of the present design.
 
