@@ -315,8 +315,9 @@ power; ``routing`` failed only its ``top_layer`` tool item.
    ====================  ==========  ==========
 
 By 00:56 ``ir`` (VDD 1.15% and VSS 0.91% at the 137 MHz grade's peak)
-and ``lvs`` (26 of 26) had passed too; ``rtl``, ``mutants`` and ``drc``
-were running. At 145 MHz ``lvs`` passed 26 of 26 at 00:20.
+and ``lvs`` (26 of 26) had passed too, and by 01:07 ``rtl``, with
+``mutants`` open on the same twelve survivors; ``drc`` was the only check
+left running. At 145 MHz ``lvs`` passed 26 of 26 at 00:20.
 
 The clock check at 7.30 ns, run by hand from this run's extraction, gives
 the same figures as at 6.90 ns and passes; the floorplan check at 7.30 ns

@@ -107,11 +107,11 @@ sections 4 and 5):
 | Static IR drop, VDD and VSS | 1.22% and 0.97% | 1.15% and 0.91% |
 | `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 14 more | pass | pass |
 | `ir` | pass | pass |
-| `rtl` | pass | running |
+| `rtl` | pass | pass |
 | `lvs` | passes (26 of 26) | passes (26 of 26) |
 | `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again | the same |
-| `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | running |
-| `drc` | running (its single-thread deck is the long pole) | running |
+| `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | the same |
+| `drc` | running (its single-thread deck is the long pole) | running, the only check left |
 | Verdict | none yet | none yet |
 
 Own checks, run by hand in the clone beside the sign-off with the
