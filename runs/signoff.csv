@@ -24,16 +24,16 @@ teesta_acq_145,bench_peak_end_ns,215793
 teesta_acq_145,bench_peak_row,0
 teesta_acq_145,bench_peak_start_ns,215359
 teesta_acq_145,bench_segment_cycles,7079
-teesta_acq_145,cell_area_um2,1.09889e+06
+teesta_acq_145,cell_area_um2,1.09978e+06
 teesta_acq_145,core_area_um2,4.0512e+06
 teesta_acq_145,die_area_um2,7.59002e+06
 teesta_acq_145,excepted_endpoints,2820
 teesta_acq_145,exceptions,31
-teesta_acq_145,hold_slack_ns,0.022898
-teesta_acq_145,max_delays_ns,29.8
+teesta_acq_145,hold_slack_ns,0.019737
+teesta_acq_145,max_delays_ns,33.8
 teesta_acq_145,period_ns,6.9
-teesta_acq_145,power_mw,182.224
-teesta_acq_145,setup_slack_ns,0.185302
-teesta_acq_145,synth_cells,119104
+teesta_acq_145,power_mw,187.987
+teesta_acq_145,setup_slack_ns,0.032575
+teesta_acq_145,synth_cells,119146
 teesta_acq_145,timed_endpoints,28763
-teesta_acq_145,wire_length_um,3.84253e+06
+teesta_acq_145,wire_length_um,3.87898e+06

@@ -33,10 +33,12 @@ grade on one database built at 6.90 ns, is in progress and not released.
 Its design inputs on the main line now also hold the mends of two faults
 seen at the ports, the SPI input budgets of the new locked limits and the
 trunk's double spacing (section "Release 1.2"). Run H6 lays them out from
-synthesis. At the last commit the sign-offs of both grades had passed every
-check that had ended, with only the two rows of release 1.1 open, and
-their DRC was still running; the own floorplan check fails at both grades
-on three shared SRAM input hold delays. Run H5 (commit 441b531,
+synthesis. **Its 145 MHz sign-off ended in SIGNOFF OPEN** with only the
+two rows of release 1.1 open, DRC and LVS clean. The 137 MHz sign-off had
+passed every check but DRC, with the same two rows open, and its DRC was
+still running at the last commit. The own floorplan check fails at both
+grades on three shared SRAM input hold delays, so release 1.2 is not
+released. Run H5 (commit 441b531,
 `runs/H5_release12.rst`) was made before these changes and is not a
 release run of the present design.
 
@@ -95,8 +97,7 @@ RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800` at commit 5014e83 from
 The finish stage widened 12 trunk stubs to 0.40 um, the nearest other net
 0.440 um from them (double spacing 0.42 um). The GDS was written at 23:27
 and the 145 MHz sign-off started; the 137 MHz one started at 00:13, once
-26 GB were free. Results at this commit (`runs/H6_release12.rst`,
-sections 4 and 5):
+26 GB were free (`runs/H6_release12.rst`, sections 4 to 6):
 
 | Check | 145 MHz grade (6.90 ns) | 137 MHz grade (7.30 ns) |
 |---|---|---|
@@ -105,32 +106,34 @@ sections 4 and 5):
 | `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
 | `spi_mosi` setup at slow (input delay 36 ns) | +3.03 ns | the same path, independent of the core clock |
 | Static IR drop, VDD and VSS | 1.22% and 0.97% | 1.15% and 0.91% |
-| `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 14 more | pass | pass |
-| `ir` | pass | pass |
-| `rtl` | pass | pass |
-| `lvs` | passes (26 of 26) | passes (26 of 26) |
+| Peak power (sign-off's window) | 187.99 mW | not yet reported |
+| `lvs`, `rtl`, `ir`, `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 15 more | pass | pass |
 | `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again | the same |
 | `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | the same |
-| `drc` | running (its single-thread deck is the long pole) | running, the only check left |
-| Verdict | none yet | none yet |
+| `drc` | **passes** (3 of 3, 8,095 s) | running, the only check left |
+| Verdict | **SIGNOFF OPEN**: 26 passed; open only mutants and routing, the two rows of release 1.1 | none yet |
+| `runs/signoff.csv` | run H6's figures | still run G1's |
 
-Own checks, run by hand in the clone beside the sign-off with the
-commands of `make signoff`: the views check passes (44 signals and 4
-supplies agree in every view, both grades), the trunk check passes (double
-width and spacing, nearest other net 0.440 um), the clock check passes at
-both grades (spread 0.521 ns and insertion 2.651 ns at slow, in func and
-scan), scan shift passes (4 chains, 3,290 cycles) and the four-state check
-passes. **The floorplan check fails on one item at both grades**: 3 of
-422 SRAM input hold delay cells also reach other logic (`hold22004`,
-`hold22010`, `hold22011`, added by the first ECO round's hold repair on the
-scan path of `core.capture.capture_buffer0`'s write data; review V10).
-Electromigration needs each sign-off's final report and had not run.
+Own checks. After the 145 MHz run, `make signoff` ran the views check
+(passes: 44 signals and 4 supplies agree in every view, both grades), scan
+shift (passes: 4 chains, 3,290 cycles), the four-state check (passes), and
+for that grade the clock check (passes: spread 0.521 ns and insertion
+2.651 ns at slow, in func and scan), electromigration (passes: worst 62.4%
+of half the limit, on a Metal1 rail, at 1.25 times 181.24 mW) and the
+floorplan check, then the trunk check (passes: double width and spacing,
+nearest other net 0.440 um). The 137 MHz grade's clock and floorplan
+checks were run by hand from its extraction. **The floorplan check fails
+on one item at both grades**: 3 of 422 SRAM input hold delay cells also
+reach other logic (`hold22004`, `hold22010`, `hold22011`, added by the
+first ECO round's hold repair on the scan path of
+`core.capture.capture_buffer0`'s write data; review V10), so `make
+signoff` fails and the layout misses that target.
 
 ### Open for release 1.2
 
-- Run H6's sign-off at both grades, electromigration and the 137 MHz
-  grade's clock and floorplan checks; both `--release` checks; run H6's
-  rows in `runs/signoff.csv`.
+- Run H6's 137 MHz DRC and so that grade's verdict, its electromigration
+  and its rows in `runs/signoff.csv` (still run G1's); both `--release`
+  checks.
 - The floorplan check's rule against shared SRAM input hold delays (review
   V10) fails on run H6: the ECO's hold repair can put a delay cell on a
   net that reaches an SRAM input and other logic, and no ECO rule keeps it
