@@ -240,6 +240,35 @@ slow by +3.03 ns with the input delay of 36 ns (pad 0.96 ns, 0.49 ns of
 logic, against 1.34 ns of ``spi_sck`` insertion). Static drop: VDD 1.22%
 and VSS 0.97% at the 145 MHz grade's peak, against 1.6%.
 
+The **145 MHz run ended in SIGNOFF OPEN** after 8,095 s of DRC, with
+DRC and LVS clean and open only the two pending rows of release 1.1:
+
+.. code-block:: text
+
+   PASS  lvs          26 of 26 items passed, 2457 s
+   PASS  drc          3 of 3 items passed, 8095 s
+         note: not counted: 865 markers inside black boxes, where a bond pad meets its I/O cell
+   SIGNOFF OPEN teesta_acq_145 (not signed off): 26 passed; open: mutants, routing;
+         not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=1.0998e+06 wire_length_um=3.879e+06 power_mw=187.99
+         period_ns=6.9 setup_slack_ns=0.032575 hold_slack_ns=0.019737 ...
+
+Its figures were written to the clone's ``runs/signoff.csv`` and copied to
+the main line; the 137 MHz grade's rows there are still run G1's.
+
+After the run, ``make signoff`` ran the views check (the views made by hand
+were up to date, so only the check ran), scan shift, the four-state check,
+the 145 MHz grade's clock, electromigration and floorplan checks and the
+trunk check. All passed as in section 5 but the floorplan check, with the
+same miss, and electromigration passed:
+
+.. code-block:: text
+
+   Limits at 1.25 times the current of 181.24 mW against 0.5 of .../sg13g2_tech.lef
+     Metal1      62.4%    0.1099     0.440  VDD Metal1 0.44 um wide, (884.32 1931.58) to (885.04 1931.58)
+     Metal1      58.4%    0.1028     0.440  VSS Metal1 0.44 um wide, (1515.15 1262.52) to (1516.61 1262.52)
+   EM CHECK PASS: 2 supply nets
+
 5. Own checks run by hand
 =========================
 
