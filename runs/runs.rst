@@ -104,6 +104,7 @@ the stage does not give.
    H6x   02a5e71     ECO 1       -0.080      -           -0.0047    -         0    -               H6_release12
    H6    843e50f     ECO 1       +0.0386     0.0         +0.0058    -         0    -               H6_release12
    H6    4a58c75     ECO 4       +0.0385     0.0         +0.0198    -         0    -               H6_release12
+   H6    5014e83     final       +0.0326     0.0         +0.0197    -         0    51.8% of 2,015  H6_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -133,7 +134,8 @@ is the sign-off's extraction at 6.90 ns, whose hold column is the worst
 of both modes (the scan inputs, which the first ECO round mends). Its ECO
 rows are the extraction too, with the hold column the fast corner's in
 func. H6x is the first round of 02a5e71, which the judge dropped; the
-rounds of the later commits are in the record.
+rounds of the later commits are in the record. Its final row is the
+145 MHz grade's whole sign-off, SIGNOFF OPEN.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
