@@ -351,3 +351,38 @@ left running. At 145 MHz ``lvs`` passed 26 of 26 at 00:20.
 The clock check at 7.30 ns, run by hand from this run's extraction, gives
 the same figures as at 6.90 ns and passes; the floorplan check at 7.30 ns
 fails on the same three shared hold delays.
+
+7. Trial of a rule against shared hold delays
+=============================================
+
+To mend the floorplan miss, a rule was added after the ECO's hold repair:
+the loads of a delay cell that lead to an SRAM input through buffers are
+moved back to the delay cell's input, where the SRAM's own input delays
+serve them. It was tried in a clone of the main line at 01:18, beside the
+sign-offs, as a fifth round on a copy of run H6's fourth-round database
+and its extraction, with the fourth round's settings and four threads:
+
+.. code-block:: text
+
+   ECO: hold22011 no longer delays 1 loads towards an SRAM input
+   ECO: hold22010 no longer delays 1 loads towards an SRAM input
+   ECO: hold22004 no longer delays 1 loads towards an SRAM input
+   ECO: 3 delay cells no longer shared with an SRAM input
+   ECO: 5 cells and 8 nets changed
+   ECO: 17 nets rerouted
+   Router violations: 0, antenna violations: 0
+
+On the sign-off's extraction at 6.90 ns (``--only
+parasitics,slack,electrical``) the judge kept the round: setup +0.0370 ns
+at slow in func (was +0.0385 ns), hold at fast +0.0233 ns in func and
++0.0246 ns in scan, no slew, capacitance or fanout pin over, slack 39 of 39
+and electrical 19 of 19. The floorplan check on the trial database:
+
+.. code-block:: text
+
+   ok    hold delays at SRAM inputs 423 delay cells, 0 reach an SRAM input and other logic
+   FLOORPLAN CHECK PASSED
+
+The rule is in the ECO script from the commit after this section, in every
+round. It is not part of run H6's layout, whose design inputs are those of
+commit 5014e83, and no finish stage, GDS or sign-off was run on the trial.

@@ -567,6 +567,70 @@ source [file dirname [info script]]/macro_hold.tcl
 repair_macro_input_hold $eco_hold_margin $delay_master 8 macro_hold_$::env(ECO)
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
+# The hold repair puts its delay cell at a net's driver, so a net that leads
+# both to an SRAM input and to the endpoint that needed the delay gives the
+# SRAM the delay too (review V10). On run H6 three cells on the write data of
+# capture_buffer0, for the scan path, also delayed its data inputs. The loads
+# of a delay cell that lead to an SRAM input through buffers are moved back
+# to the delay cell's input, where the SRAM's own input delays serve them.
+proc reaches_macro {inst depth} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set master [[$load getInst] getMaster]
+            if {[$master isBlock]} {
+                return 1
+            }
+            if {$depth < 8 && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+                && [reaches_macro [$load getInst] [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set unshared 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+        continue
+    }
+    set to_macro {}
+    set to_logic 0
+    foreach load [$out_net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[string match sg13g2_antenna* [$master getName]]} {
+            continue
+        }
+        if {[$master isBlock] || ([regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [reaches_macro [$load getInst] 1])} {
+            lappend to_macro $load
+        } else {
+            set to_logic 1
+        }
+    }
+    if {$to_logic && [llength $to_macro] > 0} {
+        foreach load $to_macro {
+            $load disconnect
+            $load connect $in_net
+        }
+        incr unshared
+        puts "ECO: [$inst getName] no longer delays [llength $to_macro] loads towards an SRAM input"
+    }
+}
+puts "ECO: $unshared delay cells no longer shared with an SRAM input"
+
 # Runs F1 and F2 read +0.020 ns after the hold repair of their second and
 # third rounds at an endpoint that the extraction then found 0.007 ns short,
 # with no cell added in front of it. In the last round (ECO_HOLD_DELAYS), an
