@@ -73,6 +73,7 @@ its commit and the run that measured it.
 | Bench runs beyond the sign-off bench's twelve (`tests/bench_runs.sh`, `make bench_runs`, in CI) | d8cc261 | `leftover` and `start_race` pass at 7.30 and 6.90 ns |
 | Trunk double spacing: the finish stage widens each stub where it keeps double spacing, and `trunk_check.tcl` measures the spacing of every trunk wire and via | 883e1c9 | run H6 |
 | ECO: the design repair may not use `sg13g2_buf_1`; a round whose start meets every slack figure at the ECO's margins and passes every slack and electrical item is skipped; from the second round a net with more than 8 loads on a setup path within 0.5 ns of failing is held out of the design repair, and from the third its driving buffer is sized to `sg13g2_buf_8`; in the last round an inverter or buffer that drives a pin still over its slew limit is sized up | d2a2681, 843e50f, 581dad6, c42be24, cd83fcc, 4a58c75 | run H6: two rounds had been dropped for fanout buffers that cost 0.06 and 0.05 ns on the extraction, and one slew pin had stayed over through three rounds (`runs/H6_release12.rst`, section 2) |
+| ECO: the loads of a hold delay cell that lead to an SRAM input are moved back to its input (review V10) | bdb6ae6 | not in run H6's layout; tried as a fifth round on a copy of its fourth-round database: kept by the judge (setup +0.0370 ns, hold +0.0233 ns), floorplan check passes, 0 of 423 delay cells shared (`runs/H6_release12.rst`, section 7) |
 | The views, the own checks and the 145 MHz grade's checks run once its sign-off ends, beside the 137 MHz run (the 137 MHz run starts at least 40 minutes after the 145 MHz one, once 26 GB are free) | cbc70ee, 441b531 | run H6 |
 
 ### Run H6
@@ -83,7 +84,10 @@ commit 02a5e71 to the routed database, the ECO rounds of the commits up to
 4a58c75 (section 2 of the record gives the two dropped rounds that led to
 them, and how the rounds already made were kept), then `make signoff
 RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800` at commit 5014e83 from
-22:47. Commit 2885514 changes only a comment of the ECO script after it.
+22:47. After it, commit 2885514 changes only a comment of the ECO script,
+and commit bdb6ae6 adds the ECO rule against shared hold delays (below),
+which run H6's layout does not have, so `make signoff` at a later commit
+builds a layout that differs from run H6's from the first ECO round on.
 
 | Stage | Setup at slow, func (6.90 ns) | Hold at fast, func and scan | Other |
 |---|---|---|---|
@@ -135,9 +139,10 @@ signoff` fails and the layout misses that target.
   and its rows in `runs/signoff.csv` (still run G1's); both `--release`
   checks.
 - The floorplan check's rule against shared SRAM input hold delays (review
-  V10) fails on run H6: the ECO's hold repair can put a delay cell on a
-  net that reaches an SRAM input and other logic, and no ECO rule keeps it
-  off such a net.
+  V10) fails on run H6, whose ECO hold repair put three delay cells on nets
+  that reach an SRAM input and other logic. Commit bdb6ae6 moves such loads
+  back, tried on a copy of run H6's database only; a new layout with it,
+  its GDS and the whole sign-off of both grades are still to run.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow.
