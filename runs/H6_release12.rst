@@ -269,6 +269,13 @@ same miss, and electromigration passed:
      Metal1      58.4%    0.1028     0.440  VSS Metal1 0.44 um wide, (1515.15 1262.52) to (1516.61 1262.52)
    EM CHECK PASS: 2 supply nets
 
+The strict antenna deck, started beside the sign-off, ended at 00:22:
+
+.. code-block:: text
+
+   Markers: 26; worst cumulative metal ratio 213.2
+   ANTENNA STRICT PASS
+
 5. Own checks run by hand
 =========================
 

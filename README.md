@@ -125,8 +125,10 @@ for that grade the clock check (passes: spread 0.521 ns and insertion
 2.651 ns at slow, in func and scan), electromigration (passes: worst 62.4%
 of half the limit, on a Metal1 rail, at 1.25 times 181.24 mW) and the
 floorplan check, then the trunk check (passes: double width and spacing,
-nearest other net 0.440 um). The 137 MHz grade's clock and floorplan
-checks were run by hand from its extraction. **The floorplan check fails
+nearest other net 0.440 um); the strict antenna deck beside the
+sign-off passed (26 markers under the bar, worst cumulative ratio 213.2
+against 220). The 137 MHz grade's clock and floorplan checks were run by
+hand from its extraction. **The floorplan check fails
 on one item at both grades**: 3 of 422 SRAM input hold delay cells also
 reach other logic (`hold22004`, `hold22010`, `hold22011`, added by the
 first ECO round's hold repair on the scan path of
