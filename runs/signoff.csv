@@ -5,19 +5,19 @@ teesta_acq,bench_peak_end_ns,225157
 teesta_acq,bench_peak_row,0
 teesta_acq,bench_peak_start_ns,224697
 teesta_acq,bench_segment_cycles,7079
-teesta_acq,cell_area_um2,1.12107e+06
+teesta_acq,cell_area_um2,1.09978e+06
 teesta_acq,core_area_um2,4.0512e+06
 teesta_acq,die_area_um2,7.59002e+06
-teesta_acq,excepted_endpoints,2734
+teesta_acq,excepted_endpoints,2820
 teesta_acq,exceptions,31
-teesta_acq,hold_slack_ns,0.023607
-teesta_acq,max_delays_ns,30.6
+teesta_acq,hold_slack_ns,0.019737
+teesta_acq,max_delays_ns,34.6
 teesta_acq,period_ns,7.3
-teesta_acq,power_mw,183.531
-teesta_acq,setup_slack_ns,0.168048
-teesta_acq,synth_cells,116202
-teesta_acq,timed_endpoints,29906
-teesta_acq,wire_length_um,3.7988e+06
+teesta_acq,power_mw,177.825
+teesta_acq,setup_slack_ns,0.432575
+teesta_acq,synth_cells,119146
+teesta_acq,timed_endpoints,28763
+teesta_acq,wire_length_um,3.87898e+06
 teesta_acq_145,bench_coarse_end_ns,253250
 teesta_acq_145,bench_coarse_start_ns,54220
 teesta_acq_145,bench_peak_end_ns,215793

@@ -33,12 +33,11 @@ grade on one database built at 6.90 ns, is in progress and not released.
 Its design inputs on the main line now also hold the mends of two faults
 seen at the ports, the SPI input budgets of the new locked limits and the
 trunk's double spacing (section "Release 1.2"). Run H6 lays them out from
-synthesis. **Its 145 MHz sign-off ended in SIGNOFF OPEN** with only the
-two rows of release 1.1 open, DRC and LVS clean. The 137 MHz sign-off had
-passed every check but DRC, with the same two rows open, and its DRC was
-still running at the last commit. The own floorplan check fails at both
-grades on three shared SRAM input hold delays, so release 1.2 is not
-released. Run H5 (commit 441b531,
+synthesis. **Its whole sign-off ended in SIGNOFF OPEN at both grades**,
+with only the two rows of release 1.1 open, DRC and LVS clean. The own
+floorplan check fails at both grades on three shared SRAM input hold
+delays, so `make signoff` fails and release 1.2 is not released; commit
+bdb6ae6 holds a fix that was tried on a copy of the database only. Run H5 (commit 441b531,
 `runs/H5_release12.rst`) was made before these changes and is not a
 release run of the present design.
 
@@ -110,13 +109,13 @@ and the 145 MHz sign-off started; the 137 MHz one started at 00:13, once
 | `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
 | `spi_mosi` setup at slow (input delay 36 ns) | +3.03 ns | the same path, independent of the core clock |
 | Static IR drop, VDD and VSS | 1.22% and 0.97% | 1.15% and 0.91% |
-| Peak power (sign-off's window) | 187.99 mW | not yet reported |
+| Peak power (sign-off's window) | 187.99 mW | 177.82 mW |
 | `lvs`, `rtl`, `ir`, `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 15 more | pass | pass |
 | `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again | the same |
 | `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | the same |
-| `drc` | **passes** (3 of 3, 8,095 s) | running, the only check left |
-| Verdict | **SIGNOFF OPEN**: 26 passed; open only mutants and routing, the two rows of release 1.1 | none yet |
-| `runs/signoff.csv` | run H6's figures | still run G1's |
+| `drc` | **passes** (3 of 3, 8,095 s) | **passes** (3 of 3, 8,495 s) |
+| Verdict | **SIGNOFF OPEN**: 26 passed; open only mutants and routing, the two rows of release 1.1 | **SIGNOFF OPEN**: the same |
+| `runs/signoff.csv` | run H6's figures | run H6's figures |
 
 Own checks. After the 145 MHz run, `make signoff` ran the views check
 (passes: 44 signals and 4 supplies agree in every view, both grades), scan
@@ -137,9 +136,9 @@ signoff` fails and the layout misses that target.
 
 ### Open for release 1.2
 
-- Run H6's 137 MHz DRC and so that grade's verdict, its electromigration
-  and its rows in `runs/signoff.csv` (still run G1's); both `--release`
-  checks.
+- The 137 MHz grade's electromigration check on run H6, which `make
+  signoff` runs after that grade's sign-off, had not ended at the last
+  commit; both `--release` checks were not run.
 - The floorplan check's rule against shared SRAM input hold delays (review
   V10) fails on run H6, whose ECO hold repair put three delay cells on nets
   that reach an SRAM input and other logic. Commit bdb6ae6 moves such loads
