@@ -355,6 +355,19 @@ and ``lvs`` (26 of 26) had passed too, and by 01:07 ``rtl``, with
 ``mutants`` open on the same twelve survivors; ``drc`` was the only check
 left running. At 145 MHz ``lvs`` passed 26 of 26 at 00:20.
 
+The **137 MHz run ended in SIGNOFF OPEN** at 02:35, after 8,495 s of DRC,
+with DRC (3 of 3) and LVS clean and open only the two pending rows:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8495 s
+   SIGNOFF OPEN teesta_acq (not signed off): 26 passed; open: mutants, routing;
+         not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=177.82 ... setup_slack_ns=0.43257 hold_slack_ns=0.019737 ...
+
+Its figures were copied from the clone's ``runs/signoff.csv`` to the main
+line, which now holds run H6's figures for both grades.
+
 The clock check at 7.30 ns, run by hand from this run's extraction, gives
 the same figures as at 6.90 ns and passes; the floorplan check at 7.30 ns
 fails on the same three shared hold delays.
