@@ -406,9 +406,11 @@ nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
 check, the SRAM enable and clock gate check, and the bench runs `leftover`
 and `start_race` at both grades (`tests/bench_runs.sh`). On a clean clone
-of commit 2b2d7f3, `.ci/run` with an empty home passed in 32 minutes
-(1,901 s) with eight threads, while run H6's GDS step and 145 MHz sign-off
-shared the machine (on d8cc261, beside run H6's flow: 2,173 s).
+of commit 81a7361, `.ci/run` with an empty home passed in 40 minutes
+(2,374 s) with eight threads, while run H6's 137 MHz sign-off and an ECO
+trial shared the machine (on 2b2d7f3: 1,901 s; on d8cc261: 2,173 s). The
+commits after 81a7361 change documents, run records, `tb/pending` text,
+`runs/signoff.csv` and the ECO script, which CI does not run.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
