@@ -368,6 +368,17 @@ with DRC (3 of 3) and LVS clean and open only the two pending rows:
 Its figures were copied from the clone's ``runs/signoff.csv`` to the main
 line, which now holds run H6's figures for both grades.
 
+``make signoff`` then ran the 137 MHz grade's checks and ended at 02:39
+with status 2, from the floorplan miss alone; electromigration passed at
+that grade:
+
+.. code-block:: text
+
+   Limits at 1.25 times the current of 171.32 mW against 0.5 of .../sg13g2_tech.lef
+     Metal1      59.0%    0.1039     0.440  VDD Metal1 0.44 um wide, (884.32 1931.58) to (885.04 1931.58)
+   EM CHECK PASS: 2 supply nets
+   FLOORPLAN CHECK FAILED: 1 misses
+
 The clock check at 7.30 ns, run by hand from this run's extraction, gives
 the same figures as at 6.90 ns and passes; the floorplan check at 7.30 ns
 fails on the same three shared hold delays.

@@ -126,8 +126,10 @@ of half the limit, on a Metal1 rail, at 1.25 times 181.24 mW) and the
 floorplan check, then the trunk check (passes: double width and spacing,
 nearest other net 0.440 um); the strict antenna deck beside the
 sign-off passed (26 markers under the bar, worst cumulative ratio 213.2
-against 220). The 137 MHz grade's clock and floorplan checks were run by
-hand from its extraction. **The floorplan check fails
+against 220). After the 137 MHz run, `make signoff` ran that grade's
+clock check (passes, the same figures), electromigration (passes: worst
+59.0% on a Metal1 rail at 1.25 times 171.32 mW) and floorplan check, and
+exited with status 2 at 02:39 for the floorplan miss. **The floorplan check fails
 on one item at both grades**: 3 of 422 SRAM input hold delay cells also
 reach other logic (`hold22004`, `hold22010`, `hold22011`, added by the
 first ECO round's hold repair on the scan path of
@@ -136,9 +138,7 @@ signoff` fails and the layout misses that target.
 
 ### Open for release 1.2
 
-- The 137 MHz grade's electromigration check on run H6, which `make
-  signoff` runs after that grade's sign-off, had not ended at the last
-  commit; both `--release` checks were not run.
+- Both `--release` checks were not run on run H6.
 - The floorplan check's rule against shared SRAM input hold delays (review
   V10) fails on run H6, whose ECO hold repair put three delay cells on nets
   that reach an SRAM input and other logic. Commit bdb6ae6 moves such loads
