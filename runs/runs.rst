@@ -105,6 +105,8 @@ the stage does not give.
    H6    843e50f     ECO 1       +0.0386     0.0         +0.0058    -         0    -               H6_release12
    H6    4a58c75     ECO 4       +0.0385     0.0         +0.0198    -         0    -               H6_release12
    H6    5014e83     final       +0.0326     0.0         +0.0197    -         0    51.8% of 2,015  H6_release12
+   H7    f973501     ECO 1       +0.0387     0.0         -0.0050    -         0    -               H7_release12
+   H7    f973501     ECO 4       +0.0381     0.0         +0.0210    -         0    -               H7_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -136,6 +138,12 @@ rows are the extraction too, with the hold column the fast corner's in
 func. H6x is the first round of 02a5e71, which the judge dropped; the
 rounds of the later commits are in the record. Its final row is the
 145 MHz grade's whole sign-off, SIGNOFF OPEN.
+
+Run H7 starts from run H6's routed database in run H6's clone, moved to
+commit f973501, whose only change to the flow is the ECO rule against
+shared SRAM input hold delays (commit bdb6ae6); make redid every ECO
+round. Its ECO rows are the sign-off's extraction at 6.90 ns, with the
+hold column the fast corner's in func.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.

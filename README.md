@@ -36,8 +36,12 @@ trunk's double spacing (section "Release 1.2"). Run H6 lays them out from
 synthesis. **Its whole sign-off ended in SIGNOFF OPEN at both grades**,
 with only the two rows of release 1.1 open, DRC and LVS clean. The own
 floorplan check fails at both grades on three shared SRAM input hold
-delays, so `make signoff` fails and release 1.2 is not released; commit
-bdb6ae6 holds a fix that was tried on a copy of the database only. Run H5 (commit 441b531,
+delays, so `make signoff` fails and release 1.2 is not released. Run H7
+(`runs/H7_release12.rst`, in progress) lays out commit f973501, with the
+fix of commit bdb6ae6, from run H6's routed database: after its four ECO
+rounds (setup +0.0381 ns, hold +0.0210 ns at 6.90 ns on the extraction)
+the floorplan check passes (0 of 416 delay cells shared) and so does the
+trunk check; its GDS and sign-off have not ended. Run H5 (commit 441b531,
 `runs/H5_release12.rst`) was made before these changes and is not a
 release run of the present design.
 
