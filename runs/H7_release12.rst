@@ -88,7 +88,8 @@ work folder of its own, with the commands of ``make signoff``:
    FLOORPLAN CHECK PASSED
 
 The floorplan check passed with ``CORE_PERIOD_NS`` 6.90 and 7.30 (70 items
-each).
+each). The layout picture ``runs/teesta_acq_H7_routed.png`` was drawn at
+04:55 with the command of ``make image_routed`` on the final database.
 
 4. Sign-off
 ===========

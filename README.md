@@ -8,14 +8,15 @@ port, correlates them over an 8 by 256 delay-Doppler grid with a two-lane
 radix-2 transform engine, zooms in on the peak, and reports delay, Doppler
 and complex gain to the host over SPI.
 
-![Routed layout of run H6's final database, release 1.2 (make image_routed)](runs/teesta_acq_H6_routed.png)
+![Routed layout of run H7's final database, release 1.2 (make image_routed)](runs/teesta_acq_H7_routed.png)
 
 The picture above is drawn by `flow/scripts/image.py` with the command of
-`make image_routed`, run in run H6's clone on its final database. It
+`make image_routed`, run in run H7's clone on its final database. It
 outlines the twelve SRAM macros with their instance names, detection's
 fence, the spare-cell clusters (green) and, in red, the clock trunk from
 the `clk` pad along the north band and down the logic column; the routing
-is dimmed. `runs/teesta_acq_G1_routed.png` is the same picture of run G1's
+is dimmed. `runs/teesta_acq_H6_routed.png` is the same picture of run H6's
+database, `runs/teesta_acq_G1_routed.png` of run G1's
 database (release 1.1), `runs/teesta_acq_routed.png` of run E4's (release
 1.0, without spares), `runs/teesta_acq_H4_routed.png` of run H4's, and
 `runs/teesta_acq_units.png` (`make image_units`, run E4) colours the placed
