@@ -94,4 +94,7 @@ each). The layout picture ``runs/teesta_acq_H7_routed.png`` was drawn at
 4. Sign-off
 ===========
 
-Not yet ended.
+The GDS was written at 05:28, and the 145 MHz sign-off started with
+fourteen threads, the strict antenna deck beside it. The 137 MHz
+sign-off starts 1,800 s later at the earliest, once 26 GB are free. Not
+yet ended.
