@@ -95,6 +95,12 @@ each). The layout picture ``runs/teesta_acq_H7_routed.png`` was drawn at
 ===========
 
 The GDS was written at 05:28, and the 145 MHz sign-off started with
-fourteen threads, the strict antenna deck beside it. The 137 MHz
-sign-off starts 1,800 s later at the earliest, once 26 GB are free. Not
-yet ended.
+fourteen threads, the strict antenna deck beside it. The machine was
+replaced during that sign-off, before the 137 MHz run had started; every
+process ended with it, and no sign-off report, strict antenna report or
+own check after the GDS was written. The routed, ECO and final databases
+and the GDS were in the build folder, which is not committed, and went
+with the machine. Run H7 therefore has no sign-off. Its ECO, finish and
+hand-run figures above stand as measured; run H8
+(``H8_release12.rst``) lays out the same design inputs again from
+synthesis.

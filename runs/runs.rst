@@ -143,7 +143,13 @@ Run H7 starts from run H6's routed database in run H6's clone, moved to
 commit f973501, whose only change to the flow is the ECO rule against
 shared SRAM input hold delays (commit bdb6ae6); make redid every ECO
 round. Its ECO rows are the sign-off's extraction at 6.90 ns, with the
-hold column the fast corner's in func.
+hold column the fast corner's in func. The machine was replaced during
+its 145 MHz sign-off, and its databases and GDS went with it, so run H7
+has no final row.
+
+Run H8 lays out the same design inputs as run H7 (commit 3ed0cfd, whose
+flow, RTL and constraints equal f973501's) from synthesis in a clean clone
+with ``make signoff RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800``.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.

@@ -38,11 +38,14 @@ synthesis. **Its whole sign-off ended in SIGNOFF OPEN at both grades**,
 with only the two rows of release 1.1 open, DRC and LVS clean. The own
 floorplan check fails at both grades on three shared SRAM input hold
 delays, so `make signoff` fails and release 1.2 is not released. Run H7
-(`runs/H7_release12.rst`, in progress) lays out commit f973501, with the
-fix of commit bdb6ae6, from run H6's routed database: after its four ECO
-rounds (setup +0.0381 ns, hold +0.0210 ns at 6.90 ns on the extraction)
-the floorplan check passes (0 of 416 delay cells shared) and so does the
-trunk check; its GDS and sign-off have not ended. Run H5 (commit 441b531,
+(`runs/H7_release12.rst`) laid out commit f973501, with the fix of commit
+bdb6ae6, from run H6's routed database: after its four ECO rounds (setup
++0.0381 ns, hold +0.0210 ns at 6.90 ns on the extraction) the floorplan
+check passed by hand (0 of 416 delay cells shared) and so did the trunk
+check, but the machine was replaced during its sign-off, which has no
+report, and its databases went with it. Run H8 (`runs/H8_release12.rst`,
+in progress) lays out the same design inputs from synthesis in a clean
+clone of commit 3ed0cfd; it has no figures yet. Run H5 (commit 441b531,
 `runs/H5_release12.rst`) was made before these changes and is not a
 release run of the present design.
 
