@@ -107,6 +107,10 @@ the stage does not give.
    H6    5014e83     final       +0.0326     0.0         +0.0197    -         0    51.8% of 2,015  H6_release12
    H7    f973501     ECO 1       +0.0387     0.0         -0.0050    -         0    -               H7_release12
    H7    f973501     ECO 4       +0.0381     0.0         +0.0210    -         0    -               H7_release12
+   H8    3ed0cfd     global rt   +0.02       -           +0.03      0         -    -               H8_release12
+   H8    3ed0cfd     detail rt   -0.019      -           -0.9718    -         0    -               H8_release12
+   H8    3ed0cfd     ECO 1       +0.0387     0.0         -0.0050    -         0    -               H8_release12
+   H8    3ed0cfd     ECO 4       +0.0381     0.0         +0.0210    -         0    -               H8_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -150,6 +154,10 @@ has no final row.
 Run H8 lays out the same design inputs as run H7 (commit 3ed0cfd, whose
 flow, RTL and constraints equal f973501's) from synthesis in a clean clone
 with ``make signoff RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800``.
+Its global-route row is the flow's estimate after repair; its routed row
+is the sign-off's extraction at 6.90 ns with the hold column the fast
+corner's in scan, and its ECO rows that extraction with the hold column
+the fast corner's in func. Its ECO rows equal run H7's.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
