@@ -97,4 +97,7 @@ picture stands for run H8 too.
 4. Sign-off
 ===========
 
-Not yet ended.
+The GDS was written at 07:40, and the 145 MHz sign-off started with
+fourteen threads, the strict antenna deck beside it. The 137 MHz
+sign-off starts 1,800 s later at the earliest, once 26 GB are free. Not
+yet ended.

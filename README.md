@@ -45,7 +45,10 @@ check passed by hand (0 of 416 delay cells shared) and so did the trunk
 check, but the machine was replaced during its sign-off, which has no
 report, and its databases went with it. Run H8 (`runs/H8_release12.rst`,
 in progress) lays out the same design inputs from synthesis in a clean
-clone of commit 3ed0cfd; it has no figures yet. Run H5 (commit 441b531,
+clone of commit 3ed0cfd: every figure of its routed database and four ECO
+rounds equals run H7's, the floorplan and trunk checks pass by hand on its
+final database, its GDS was written at 07:40 and its sign-off has not
+ended. Run H5 (commit 441b531,
 `runs/H5_release12.rst`) was made before these changes and is not a
 release run of the present design.
 
