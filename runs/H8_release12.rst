@@ -99,5 +99,54 @@ picture stands for run H8 too.
 
 The GDS was written at 07:40, and the 145 MHz sign-off started with
 fourteen threads, the strict antenna deck beside it. The 137 MHz
-sign-off starts 1,800 s later at the earliest, once 26 GB are free. Not
-yet ended.
+sign-off started at 08:19 with seven threads, once 26 GB were free.
+
+4.1 The 145 MHz grade
+---------------------
+
+The 145 MHz sign-off ended at 09:25:
+
+.. code-block:: text
+
+   SIGNOFF OPEN teesta_acq_145 (not signed off): 26 passed; open: mutants,
+   routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+DRC passed (3 of 3 items, 5,415 s), LVS (26 of 26, 2,048 s), slack (39 of
+39), electrical (19 of 19), clocks, power, ir, antenna, equiv, rtl and
+gatesim among the rest. ``routing`` failed only its ``top_layer`` item, on
+the 44 bond pads' TopMetal2 pins (the ``tool:`` row, tried again), and
+``mutants`` caught 25 of 30 and 13 of 20 in control logic, with the
+survivors 6, 7, 13, 21, 28, 90, 92, 93, 95, 101, 102 and 105 of
+``runs/mutants.rst``. ``lock`` is not applicable in a clone outside the
+working copy. Its figures:
+
+.. table:: Run H8's worst slack at 6.90 ns on the sign-off's extraction
+
+   =====  =======  ===========  ===========
+   Mode   Corner   Setup        Hold
+   =====  =======  ===========  ===========
+   func   slow     +0.0321 ns   +0.0676 ns
+   func   typical  +2.5774 ns   +0.0627 ns
+   func   fast     +3.1645 ns   +0.0213 ns
+   scan   slow     +0.4654 ns   +0.2093 ns
+   scan   typical  +3.0724 ns   +0.0881 ns
+   scan   fast     +4.4421 ns   +0.0213 ns
+   =====  =======  ===========  ===========
+
+``spi_mosi`` to ``core.spi.write_data[0]`` meets setup at slow in func by
++3.034 ns with the input delay of 36 ns. Peak power is 187.99 mW (6.75 mW
+in the pads) over 215,359 to 215,793 ns of the workload; static drop at
+that power is 1.2167% on VDD and 0.9658% on VSS. 78,258 placed cells,
+1.0997 mm2 of cell area, 51.8% utilization, 3.879 m of wire.
+
+After it, ``make signoff`` ran the views check (``VIEWS CHECK PASS: 44
+signals and 4 supplies agree in every view``, both grades), scan shift
+(``SCAN PASS: 4 chains, 3290 shift cycles at 25 MHz``, 0 bits wrong), the
+four-state check (``XCHECK PASS``), the clock check (insertion 2.672 ns
+and spread 0.513 ns at slow, 1.772 and 0.356 ns typical, 1.255 and
+0.257 ns fast, the same in func and scan), electromigration (``EM CHECK
+PASS``: worst 62.4% of half the limit on a VDD Metal1 rail, 58.4% on VSS,
+at 1.25 times 181.24 mW), the floorplan check (passes; 416 SRAM input
+hold delay cells, none shared) and the trunk check (passes, nearest other
+net 0.440 um). The strict antenna deck passed: 26 markers under the bar,
+worst cumulative ratio 213.2 against 220.
