@@ -650,9 +650,9 @@ every figure of runs H0 and H0b below is a flow estimate.
      - a check that no delay cell reaches both a macro input and other
        logic (run G1 fails it with 102); run H4's final database passes
        it (436 delay cells, none shared); run H6's fails it (3 of 422,
-       put on by the ECO's hold repair), and run H7's, whose ECO moves
-       such loads back to the delay cell's input, passes it (416, none
-       shared)
+       put on by the ECO's hold repair), and runs H7 and H8, whose ECO
+       moves such loads back to the delay cell's input, pass it (416,
+       none shared; run H8 at both grades in ``make signoff``)
    * - V11
      - Read registers are not at the pin faces: on run G1 the median is
        99 um from the data pin and the worst 1,137 um; 269 are over

@@ -150,3 +150,58 @@ at 1.25 times 181.24 mW), the floorplan check (passes; 416 SRAM input
 hold delay cells, none shared) and the trunk check (passes, nearest other
 net 0.440 um). The strict antenna deck passed: 26 markers under the bar,
 worst cumulative ratio 213.2 against 220.
+
+4.2 The 137 MHz grade
+---------------------
+
+The 137 MHz sign-off ended at 09:54:
+
+.. code-block:: text
+
+   SIGNOFF OPEN teesta_acq (not signed off): 26 passed; open: mutants,
+   routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+DRC passed (3 of 3 items, 5,681 s) and LVS (26 of 26); ``routing`` and
+``mutants`` failed on the same items as at the 145 MHz grade. Its figures:
+
+.. table:: Run H8's worst slack at 7.30 ns on the sign-off's extraction
+
+   =====  =======  ===========  ===========
+   Mode   Corner   Setup        Hold
+   =====  =======  ===========  ===========
+   func   slow     +0.4321 ns   +0.0676 ns
+   func   typical  +2.9774 ns   +0.0627 ns
+   func   fast     +3.3645 ns   +0.0213 ns
+   scan   slow     +0.8654 ns   +0.2093 ns
+   scan   typical  +3.4724 ns   +0.0881 ns
+   scan   fast     +4.8421 ns   +0.0213 ns
+   =====  =======  ===========  ===========
+
+Peak power is 177.83 mW over the same window; static drop at that power
+is 1.1497% on VDD and 0.91258% on VSS. After it, ``make signoff`` ran that
+grade's clock check (passes, the same figures as at 6.90 ns),
+electromigration (``EM CHECK PASS``: worst 59.0% of half the limit on a
+VDD Metal1 rail, at 1.25 times 171.33 mW) and floorplan check (passes),
+and exited with status 0 at 09:58.
+
+5. Release runs
+===============
+
+``signoff run --release`` ran in the working copy (commits 4901662 and
+053af8d, which change only run records and the README after 3ed0cfd) with
+run H8's ``build/final`` and ``build/synth`` and its ``runs/signoff.csv``
+in place, one grade after the other:
+
+.. code-block:: text
+
+   SIGNOFF FAIL teesta_acq_145 (not signed off): 28 passed; failed: mutants,
+   routing; not applicable: frozen, rebuilt, levels, faults
+
+   SIGNOFF FAIL teesta_acq (not signed off): 28 passed; failed: mutants,
+   routing; not applicable: frozen, rebuilt, levels, faults
+
+The 145 MHz grade ran from 09:35 to 10:13 (DRC 2,090 s), the 137 MHz
+grade from 10:20 to 10:55 with twelve threads (DRC 1,890 s). At both,
+``lock`` passed 3 of 3 items and ``record`` 21 of 21, DRC and LVS passed
+again, and only the two pending rows failed, with the same items as in
+the sign-off runs above. Release 1.2 is therefore not signed off.

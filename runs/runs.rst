@@ -111,6 +111,7 @@ the stage does not give.
    H8    3ed0cfd     detail rt   -0.019      -           -0.9718    -         0    -               H8_release12
    H8    3ed0cfd     ECO 1       +0.0387     0.0         -0.0050    -         0    -               H8_release12
    H8    3ed0cfd     ECO 4       +0.0381     0.0         +0.0210    -         0    -               H8_release12
+   H8    3ed0cfd     final       +0.0321     0.0         +0.0213    -         0    51.8% of 2,015  H8_release12
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -157,7 +158,10 @@ with ``make signoff RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800``.
 Its global-route row is the flow's estimate after repair; its routed row
 is the sign-off's extraction at 6.90 ns with the hold column the fast
 corner's in scan, and its ECO rows that extraction with the hold column
-the fast corner's in func. Its ECO rows equal run H7's.
+the fast corner's in func. Its ECO rows equal run H7's. Its final row is the
+145 MHz grade's whole sign-off, SIGNOFF OPEN, with the hold column the
+worst of both modes at every corner (the fast corner, +0.0213 ns in func
+and in scan).
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.

@@ -8,10 +8,11 @@ port, correlates them over an 8 by 256 delay-Doppler grid with a two-lane
 radix-2 transform engine, zooms in on the peak, and reports delay, Doppler
 and complex gain to the host over SPI.
 
-![Routed layout of run H7's final database, release 1.2 (make image_routed)](runs/teesta_acq_H7_routed.png)
+![Routed layout of run H8's final database, release 1.2 (make image_routed)](runs/teesta_acq_H7_routed.png)
 
 The picture above is drawn by `flow/scripts/image.py` with the command of
-`make image_routed`, run in run H7's clone on its final database. It
+`make image_routed` on run H7's final database; the same command on run
+H8's final database drew a file equal to it byte for byte. It
 outlines the twelve SRAM macros with their instance names, detection's
 fence, the spare-cell clusters (green) and, in red, the clock trunk from
 the `clk` pad along the north band and down the logic column; the routing
@@ -24,39 +25,32 @@ cells by unit.
 
 ## Status
 
-The current release is **release 1.1** (137 MHz, 7.30 ns). Only SIGNOFF
-PASS is signed off; releases 1.0 and 1.1 end their whole sign-off in
-SIGNOFF OPEN with only the mutant bars and the `tool:` row of
-`routing:top_layer` open under `tb/pending`.
+The current release is **release 1.2**: a 145 MHz grade (6.90 ns) and a
+137 MHz grade (7.30 ns) taken through the sign-off on one database built
+at 6.90 ns, the
+design inputs of commit 3ed0cfd as laid out by run H8
+(`runs/H8_release12.rst`) from synthesis in a clean clone. Only SIGNOFF
+PASS is signed off. Release 1.2, like releases 1.0 and 1.1, ends its
+whole sign-off in SIGNOFF OPEN at both grades with only the mutant bars
+and the `tool:` row of `routing:top_layer` open under `tb/pending`, DRC
+and LVS clean; every own check passes and `make signoff` exits with
+status 0. `signoff run --release` on run H8's final database gives SIGNOFF
+FAIL on exactly those two rows: 28 items passed at each grade, `lock`
+and `record` (21 of 21) among them and DRC and LVS again, in 38 minutes
+at the 145 MHz grade and 35 minutes at the 137 MHz grade.
 
-**Release 1.2**, a 145 MHz grade (6.90 ns) signed off with the 137 MHz
-grade on one database built at 6.90 ns, is in progress and not released.
-Its design inputs on the main line now also hold the mends of two faults
-seen at the ports, the SPI input budgets of the new locked limits and the
-trunk's double spacing (section "Release 1.2"). Run H6 lays them out from
-synthesis. **Its whole sign-off ended in SIGNOFF OPEN at both grades**,
-with only the two rows of release 1.1 open, DRC and LVS clean. The own
-floorplan check fails at both grades on three shared SRAM input hold
-delays, so `make signoff` fails and release 1.2 is not released. Run H7
-(`runs/H7_release12.rst`) laid out commit f973501, with the fix of commit
-bdb6ae6, from run H6's routed database: after its four ECO rounds (setup
-+0.0381 ns, hold +0.0210 ns at 6.90 ns on the extraction) the floorplan
-check passed by hand (0 of 416 delay cells shared) and so did the trunk
-check, but the machine was replaced during its sign-off, which has no
-report, and its databases went with it. Run H8 (`runs/H8_release12.rst`,
-in progress) lays out the same design inputs from synthesis in a clean
-clone of commit 3ed0cfd: every figure of its routed database and four ECO
-rounds equals run H7's, the floorplan and trunk checks pass by hand on its
-final database, its GDS was written at 07:40 and its sign-off has not
-ended. Run H5 (commit 441b531,
-`runs/H5_release12.rst`) was made before these changes and is not a
-release run of the present design.
+Against release 1.1, release 1.2 adds the 145 MHz grade and holds the
+mends of two faults seen at the ports, the SPI input budgets of the new
+locked limits and the trunk's double spacing (section "Release 1.2").
+Runs H6 and H7 laid out earlier states of these inputs (section "Runs H6
+and H7"). Run H5 (commit 441b531, `runs/H5_release12.rst`) was made
+before these changes.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds a **145 MHz speed grade** (core clock 6.90 ns), with the
-same function, pads, macros, outline, modes and scan clock, and signs off
-one database built at 6.90 ns at both grades: `signoff/teesta_acq.toml`
+same function, pads, macros, outline, modes and scan clock, and takes
+one database built at 6.90 ns through the sign-off of both grades: `signoff/teesta_acq.toml`
 (7.30 ns) and `signoff/teesta_acq_145.toml` (6.90 ns, with the locked
 limits of the grade). Releases 1.0 and 1.1 stay buildable from their own
 commits.
@@ -79,82 +73,82 @@ its commit and the run that measured it.
 | ECO: stray buffers on near-failing setup paths moved into the box of their pins before any repair | 93ac937 | run H4: routed -0.076 ns to +0.189 ns at 6.90 ns on the extraction |
 | Sequencer: the wait for a full capture buffer reads the flags only after `capture_start`, which clears them (a segment left in buffer 0 at done was processed by the next acquisition) | eecb83d | bench run `leftover`: 68 mismatches before, pass after |
 | Register file: STATUS.BUSY holds through the completion cycle and START is refused there, so BUSY falls in the cycle in which DONE rises (a START in that cycle started an acquisition with DONE set) | eecb83d | bench run `start_race`: 2 mismatches before, pass after |
-| SPI input budgets of the locked limits, counted from the rising edge of `spi_sck`: `spi_mosi` 20 to 36 ns, `spi_cs_n` 20 ns, chip-select bound 27.30 ns (26.90 ns at 145 MHz) | eecb83d | run H6 |
+| SPI input budgets of the locked limits, counted from the rising edge of `spi_sck`: `spi_mosi` 20 to 36 ns, `spi_cs_n` 20 ns, chip-select bound 27.30 ns (26.90 ns at 145 MHz) | eecb83d | run H8: `spi_mosi` meets setup at slow by +3.03 ns at the 145 MHz grade |
 | Bench runs beyond the sign-off bench's twelve (`tests/bench_runs.sh`, `make bench_runs`, in CI) | d8cc261 | `leftover` and `start_race` pass at 7.30 and 6.90 ns |
-| Trunk double spacing: the finish stage widens each stub where it keeps double spacing, and `trunk_check.tcl` measures the spacing of every trunk wire and via | 883e1c9 | run H6 |
-| ECO: the design repair may not use `sg13g2_buf_1`; a round whose start meets every slack figure at the ECO's margins and passes every slack and electrical item is skipped; from the second round a net with more than 8 loads on a setup path within 0.5 ns of failing is held out of the design repair, and from the third its driving buffer is sized to `sg13g2_buf_8`; in the last round an inverter or buffer that drives a pin still over its slew limit is sized up | d2a2681, 843e50f, 581dad6, c42be24, cd83fcc, 4a58c75 | run H6: two rounds had been dropped for fanout buffers that cost 0.06 and 0.05 ns on the extraction, and one slew pin had stayed over through three rounds (`runs/H6_release12.rst`, section 2) |
-| ECO: the loads of a hold delay cell that lead to an SRAM input are moved back to its input (review V10) | bdb6ae6 | not in run H6's layout; tried as a fifth round on a copy of its fourth-round database: kept by the judge (setup +0.0370 ns, hold +0.0233 ns), floorplan check passes, 0 of 423 delay cells shared (`runs/H6_release12.rst`, section 7) |
-| The views, the own checks and the 145 MHz grade's checks run once its sign-off ends, beside the 137 MHz run (the 137 MHz run starts at least 40 minutes after the 145 MHz one, once 26 GB are free) | cbc70ee, 441b531 | run H6 |
+| Trunk double spacing: the finish stage widens each stub where it keeps double spacing, and `trunk_check.tcl` measures the spacing of every trunk wire and via | 883e1c9 | run H8: 12 stubs widened, nearest other net 0.440 um from the trunk (double spacing 0.42 um); the check failed on a copy with a wire 0.30 um beside the trunk |
+| ECO: the design repair may not use `sg13g2_buf_1`; a round whose start meets every slack figure at the ECO's margins and passes every slack and electrical item is skipped; from the second round a net with more than 8 loads on a setup path within 0.5 ns of failing is held out of the design repair, and from the third its driving buffer is sized to `sg13g2_buf_8`; in the last round an inverter or buffer that drives a pin still over its slew limit is sized up | d2a2681, 843e50f, 581dad6, c42be24, cd83fcc, 4a58c75 | run H8: all four rounds kept, no slew, capacitance or fanout pin left (the rounds of run H6 that led to these rules: `runs/H6_release12.rst`, section 2) |
+| ECO: the loads of a hold delay cell that lead to an SRAM input are moved back to its input (review V10) | bdb6ae6 | run H8: the first round moved the loads of 3 delay cells back; the floorplan check passes at both grades, 0 of 416 delay cells shared |
+| The views, the own checks and the 145 MHz grade's checks run once its sign-off ends, beside the 137 MHz run (the 137 MHz run starts at least 40 minutes after the 145 MHz one, once 26 GB are free) | cbc70ee, 441b531 | run H8 |
 
-### Run H6
+### Run H8
 
-Run H6 (`runs/H6_release12.rst`) builds the present design from synthesis
-in a clean clone with an empty home and twelve threads: `make eco` of
-commit 02a5e71 to the routed database, the ECO rounds of the commits up to
-4a58c75 (section 2 of the record gives the two dropped rounds that led to
-them, and how the rounds already made were kept), then `make signoff
-RECORD=--record THREADS=12 SIGNOFF_STAGGER=1800` at commit 5014e83 from
-22:47. After it, commit 2885514 changes only a comment of the ECO script,
-and commit bdb6ae6 adds the ECO rule against shared hold delays (below),
-which run H6's layout does not have, so `make signoff` at a later commit
-builds a layout that differs from run H6's from the first ECO round on.
+Run H8 (`runs/H8_release12.rst`) builds the present design from synthesis
+in a clean clone of commit 3ed0cfd, whose RTL, constraints, flow and
+sign-off configurations equal those of commit f973501, with an empty home:
+`HOME=$(mktemp -d) make signoff RECORD=--record THREADS=12
+SIGNOFF_STAGGER=1800`, from 05:55 to 09:58 (exit status 0). The commits after 3ed0cfd change
+only documents, run records, `runs/signoff.csv` and the reasons in `tb/pending`.
 
 | Stage | Setup at slow, func (6.90 ns) | Hold at fast, func and scan | Other |
 |---|---|---|---|
-| Global route, after repair | +0.02 ns | +0.03 ns | no overflow, 12 nets over twice their pin box |
+| Global route, after repair | +0.02 ns | +0.03 ns | no overflow |
 | Routed, sign-off extraction | -0.0195 ns | -0.0527 and -0.9718 ns | 0 router and antenna violations |
-| ECO round 1 (kept) | +0.0386 ns | +0.0058 and +0.0195 ns | one slew pin over |
-| ECO round 2 (kept) | +0.0386 ns | +0.0109 and +0.0143 ns | one slew pin over |
-| ECO round 3 (kept) | +0.0386 ns | +0.0143 and +0.0143 ns | one slew pin over |
-| ECO round 4 (kept) | +0.0385 ns | +0.0198 and +0.0246 ns | no slew, capacitance or fanout pin over |
+| ECO round 1 | +0.0387 ns | -0.0050 and +0.0188 ns | one slew pin over; 3 delay cells no longer shared with an SRAM input |
+| ECO round 2 | +0.0387 ns | +0.0058 and +0.0203 ns | one slew pin over |
+| ECO round 3 | +0.0381 ns | +0.0191 and +0.0191 ns | one slew pin over |
+| ECO round 4 | +0.0381 ns | +0.0210 and +0.0210 ns | no slew, capacitance or fanout pin over |
 
-The finish stage widened 12 trunk stubs to 0.40 um, the nearest other net
-0.440 um from them (double spacing 0.42 um). The GDS was written at 23:27
-and the 145 MHz sign-off started; the 137 MHz one started at 00:13, once
-26 GB were free (`runs/H6_release12.rst`, sections 4 to 6):
+The judge kept all four ECO rounds. The finish stage widened 12 trunk
+stubs to 0.40 um. The GDS was written at 07:40; the 145 MHz sign-off
+started then and the 137 MHz one at 08:19, once 26 GB were free:
 
 | Check | 145 MHz grade (6.90 ns) | 137 MHz grade (7.30 ns) |
 |---|---|---|
-| Setup at slow, func and scan | +0.0326 and +0.4673 ns | +0.4326 and +0.8673 ns |
-| Hold at fast, func and scan | +0.0197 and +0.0246 ns | +0.0197 and +0.0246 ns |
+| Setup at slow, func and scan | +0.0321 and +0.4654 ns | +0.4321 and +0.8654 ns |
+| Hold at fast, func and scan | +0.0213 and +0.0213 ns | +0.0213 and +0.0213 ns |
 | `slack`, `electrical` | 39 of 39, 19 of 19 | 39 of 39, 19 of 19 |
 | `spi_mosi` setup at slow (input delay 36 ns) | +3.03 ns | the same path, independent of the core clock |
 | Static IR drop, VDD and VSS | 1.22% and 0.97% | 1.15% and 0.91% |
-| Peak power (sign-off's window) | 187.99 mW | 177.82 mW |
+| Peak power (sign-off's window) | 187.99 mW | 177.83 mW |
 | `lvs`, `rtl`, `ir`, `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 15 more | pass | pass |
-| `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again | the same |
+| `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again with signoff 1.6d | the same |
 | `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | the same |
-| `drc` | **passes** (3 of 3, 8,095 s) | **passes** (3 of 3, 8,495 s) |
+| `drc` | **passes** (3 of 3, 5,415 s) | **passes** (3 of 3, 5,681 s) |
 | Verdict | **SIGNOFF OPEN**: 26 passed; open only mutants and routing, the two rows of release 1.1 | **SIGNOFF OPEN**: the same |
-| `runs/signoff.csv` | run H6's figures | run H6's figures |
+| `runs/signoff.csv` | run H8's figures | run H8's figures |
 
-Own checks. After the 145 MHz run, `make signoff` ran the views check
-(passes: 44 signals and 4 supplies agree in every view, both grades), scan
-shift (passes: 4 chains, 3,290 cycles), the four-state check (passes), and
-for that grade the clock check (passes: spread 0.521 ns and insertion
-2.651 ns at slow, in func and scan), electromigration (passes: worst 62.4%
-of half the limit, on a Metal1 rail, at 1.25 times 181.24 mW) and the
-floorplan check, then the trunk check (passes: double width and spacing,
-nearest other net 0.440 um); the strict antenna deck beside the
-sign-off passed (26 markers under the bar, worst cumulative ratio 213.2
-against 220). After the 137 MHz run, `make signoff` ran that grade's
-clock check (passes, the same figures), electromigration (passes: worst
-59.0% on a Metal1 rail at 1.25 times 171.32 mW) and floorplan check, and
-exited with status 2 at 02:39 for the floorplan miss. **The floorplan check fails
-on one item at both grades**: 3 of 422 SRAM input hold delay cells also
-reach other logic (`hold22004`, `hold22010`, `hold22011`, added by the
-first ECO round's hold repair on the scan path of
-`core.capture.capture_buffer0`'s write data; review V10), so `make
-signoff` fails and the layout misses that target.
+Own checks, all run by `make signoff`. After the 145 MHz run: the views
+check (passes: 44 signals and 4 supplies agree in every view, both
+grades), scan shift (passes: 4 chains, 3,290 cycles), the four-state check
+(passes), and for that grade the clock check (passes: spread 0.513 ns and
+insertion 2.672 ns at slow, in func and scan), electromigration (passes:
+worst 62.4% of half the limit, on a Metal1 rail, at 1.25 times 181.24 mW)
+and the floorplan check (passes: 416 SRAM input hold delay cells, none
+shared), then the trunk check (passes: double width and spacing, nearest
+other net 0.440 um). The strict antenna deck beside the sign-off passes
+(26 markers under the bar, worst cumulative ratio 213.2 against 220).
+After the 137 MHz run, which ended at 09:54: that grade's clock check
+(passes, the same figures), electromigration (passes: worst 59.0% on a
+Metal1 rail at 1.25 times 171.33 mW) and floorplan check (passes). `make
+signoff` exited with status 0 at 09:58.
+
+### Runs H6 and H7
+
+Run H6 (commit 5014e83, `runs/H6_release12.rst`) ended its whole sign-off
+in SIGNOFF OPEN at both grades, but its floorplan check failed: the first
+ECO round's hold repair had put three delay cells on nets that reach an
+SRAM input and other logic. Commit bdb6ae6 moves such loads back to the
+delay cell's input. Run H7 (commit f973501, `runs/H7_release12.rst`) took
+run H6's routed database through ECO rounds with that rule, and its
+figures equal run H8's up to the final database, but the machine was
+replaced during its sign-off, which has no report. Run H5 (commit 441b531,
+`runs/H5_release12.rst`) was made before the port mends and is not a
+release run of the present design.
 
 ### Open for release 1.2
 
-- Both `--release` checks were not run on run H6.
-- The floorplan check's rule against shared SRAM input hold delays (review
-  V10) fails on run H6, whose ECO hold repair put three delay cells on nets
-  that reach an SRAM input and other logic. Commit bdb6ae6 moves such loads
-  back, tried on a copy of run H6's database only; a new layout with it,
-  its GDS and the whole sign-off of both grades are still to run.
+- `signoff run --release` fails on exactly the two pending rows at both
+  grades (run H8), so release 1.2 is not signed off.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow.
@@ -180,7 +174,7 @@ signoff` fails and the layout misses that target.
   `signoff/teesta_acq*_eco.toml`) stays in the tree outside the flow and
   CI. It was last run at commit 441b531 on run H5's final database
   (`runs/H5_eco_metal_trial.rst`), whose DRC was not judged, and has not
-  been run on run H6's.
+  been run on run H8's.
 
 ## Release 1.1
 
@@ -417,11 +411,11 @@ nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
 check, the SRAM enable and clock gate check, and the bench runs `leftover`
 and `start_race` at both grades (`tests/bench_runs.sh`). On a clean clone
-of commit 81a7361, `.ci/run` with an empty home passed in 40 minutes
-(2,374 s) with eight threads, while run H6's 137 MHz sign-off and an ECO
-trial shared the machine (on 2b2d7f3: 1,901 s; on d8cc261: 2,173 s). The
-commits after 81a7361 change documents, run records, `tb/pending` text,
-`runs/signoff.csv` and the ECO script, which CI does not run.
+of commit 3ed0cfd on a newly set-up machine, `.ci/run` with an empty home
+passed in 21 minutes (1,270 s) with eight threads, at the lowest CPU
+priority beside run H8's first stages (on f973501: 2,408 s, beside run
+H7). The commits after 3ed0cfd change only documents, run records,
+`runs/signoff.csv` and the reasons in `tb/pending`.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
@@ -453,9 +447,12 @@ detailed routing 70 minutes, ECO 50, finish and GDS 33, the whole sign-off
 it took 5 hours 9 minutes (run G1, commit 00dac68: to detailed routing 70
 minutes, ECO 71, finish and GDS 28, the whole sign-off 126, views and own
 checks 14; that commit's `make signoff` did not yet run the strict antenna
-deck, which was run by hand on its GDS). `doc/integration.rst` takes its
-figures from run H6 where that run has them, and says which are not yet
-measured.
+deck, which was run by hand on its GDS). Run H8 (commit 3ed0cfd, twelve
+threads) took 4 hours 3 minutes: to detailed routing 37 minutes, ECO 46,
+finish and GDS 22, the whole sign-off of both grades with the views and
+own checks 138 (the 145 MHz run 105 minutes, the 137 MHz run 95 from its
+start at 08:19). `doc/integration.rst` takes its
+figures from run H8.
 
 `make eco_metal ECO_METAL_PATCH=eco/NAME.patch` makes a metal-only change
 on the final database: it applies the RTL patch to a copy, resynthesizes
