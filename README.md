@@ -411,10 +411,10 @@ nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
 check, the SRAM enable and clock gate check, and the bench runs `leftover`
 and `start_race` at both grades (`tests/bench_runs.sh`). On a clean clone
-of commit 3ed0cfd on a newly set-up machine, `.ci/run` with an empty home
-passed in 21 minutes (1,270 s) with eight threads, at the lowest CPU
-priority beside run H8's first stages (on f973501: 2,408 s, beside run
-H7). The commits after 3ed0cfd change only documents, run records,
+of commit 73add7f, `.ci/run` with an empty home passed in 24 minutes
+(1,414 s) with eight threads at the lowest CPU priority, beside short
+bench simulations (on 3ed0cfd: 1,270 s, beside run H8's first stages).
+The commits after 3ed0cfd change only documents, run records,
 `runs/signoff.csv` and the reasons in `tb/pending`.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
