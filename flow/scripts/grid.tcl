@@ -14,7 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+# The two nets' ring segments run side by side along each core edge, 10 um
+# wide, so they are 5.0 um apart: the kit's recommended rule TM2.bR asks
+# for 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run
+# of more than 50 um. TopMetal1 takes the same spacing.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 5.0 -connect_to_pads
 
 # The rails stop at the core edge. Extended to the ring, each rail end took
