@@ -17,6 +17,8 @@ ORFS    := $(BUILD)/orfs
 NETLIST := $(SYNTH)/teesta_acq.v
 FINAL   := $(BUILD)/final
 SIGNOFF := signoff run signoff/teesta_acq.toml
+# A Python with the KLayout module
+PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # The database is built at the core clock of the faster speed grade, from
 # that grade's design file, and signed off at both grades
@@ -36,7 +38,7 @@ UNMATCHED := 'STA-(0349|0351|0361|0363|0366)'
 
 .DELETE_ON_ERROR:
 
-.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff antenna_strict early check_floorplan image image_routed image_units scan_shift xcheck enable_check bench_runs clean
+.PHONY: ci synth floorplan scan grid place resize cts route eco finish gds signoff antenna_strict topmetal2_check topmetal2_cases early check_floorplan image image_routed image_units scan_shift xcheck enable_check bench_runs clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -57,6 +59,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) enable_check
 	$(MAKE) bench_runs
+	$(MAKE) topmetal2_cases
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -314,6 +317,7 @@ signoff: $(FINAL)/teesta_acq.gds
 	WORK=$(BUILD)/xcheck scripts/xcheck.sh || status=1; \
 	$(call grade_checks,$(SIGNOFF_OUT_145),$(CORE_PERIOD_NS)) \
 	DATABASE=$(FINAL)/teesta_acq.odb $(OPENROAD) scripts/trunk_check.tcl || status=1; \
+	$(PYTHON_KLAYOUT) scripts/topmetal2_check.py $(FINAL)/teesta_acq.gds || status=1; \
 	wait $$second || status=1; \
 	cat $(BUILD)/signoff_137.log; \
 	$(call grade_checks,$(SIGNOFF_OUT),$(CORE_PERIOD_137)) \
@@ -324,6 +328,15 @@ signoff: $(FINAL)/teesta_acq.gds
 # -----------------------------------------------------------------------------
 # Checks and views
 # -----------------------------------------------------------------------------
+
+# The kit's recommended rule TM2.bR, which the sign-off's DRC does not
+# report, measured on the GDS; tests/topmetal2_cases.sh gives it small
+# layouts that must pass or fail
+topmetal2_check: $(FINAL)/teesta_acq.gds
+	$(PYTHON_KLAYOUT) scripts/topmetal2_check.py $<
+
+topmetal2_cases:
+	PYTHON_EXE=$(PYTHON_KLAYOUT) WORK=$(BUILD)/topmetal2_cases tests/topmetal2_cases.sh
 
 antenna_strict: $(FINAL)/teesta_acq.gds
 	GDS=$< WORK=$(BUILD)/antenna_strict scripts/antenna_strict.sh

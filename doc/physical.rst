@@ -259,6 +259,16 @@ stripes from the supply pads to the ring keep the width of the pad pin,
 TopMetal2 strap of its net over the ring, four markers of TM2.b (2.0 um
 space or notch).
 
+The VDD and VSS ring segments run side by side along each core edge,
+10 um wide, 5.0 um apart. The kit's recommended rule TM2.bR asks for 5.0 um
+beside a TopMetal2 line wider than 5.0 um over a parallel run of more than
+50 um; the ring's TopMetal2 segments along the north and south edges are
+such lines over the whole core width. The sign-off's DRC does not report
+that rule, so ``scripts/topmetal2_check.py`` measures it on the GDS in
+``make signoff`` (the kit's own deck, run with its recommended rules on,
+gives no marker for two wide lines facing each other under KLayout
+0.30.8). TopMetal1, which has no such rule, takes the same spacing.
+
 Over each macro, Metal5 stripes cross the macro's vertical Metal4 pins
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and join TopMetal1 above. The stripes
 belong to a grid of the macro instance and end at its edges, so the
@@ -271,8 +281,8 @@ The sizes of the grid are given below.
    =============  ==========  =========  ==========  ===========================
    Layer          Direction   Width      Pitch       Extent
    =============  ==========  =========  ==========  ===========================
-   TopMetal1      ring        10.0 um    3.0 um gap  5.0 um outside the core
-   TopMetal2      ring        10.0 um    3.0 um gap  5.0 um outside the core
+   TopMetal1      ring        10.0 um    5.0 um gap  5.0 um outside the core
+   TopMetal2      ring        10.0 um    5.0 um gap  5.0 um outside the core
    TopMetal1      vertical    6.0 um     75.6 um     whole core
    TopMetal2      horizontal  6.0 um     75.6 um     whole core
    Metal1         horizontal  0.44 um    3.78 um     every row
