@@ -112,6 +112,9 @@ the stage does not give.
    H8    3ed0cfd     ECO 1       +0.0387     0.0         -0.0050    -         0    -               H8_release12
    H8    3ed0cfd     ECO 4       +0.0381     0.0         +0.0210    -         0    -               H8_release12
    H8    3ed0cfd     final       +0.0321     0.0         +0.0213    -         0    51.8% of 2,015  H8_release12
+   H9    3575a47     detail rt   -0.019      -           -0.9718    -         0    -               H9_ring_spacing
+   H9    3575a47     ECO 4       +0.0381     0.0         +0.0210    -         0    -               H9_ring_spacing
+   H9    3575a47     final       +0.0321     0.0         +0.0213    -         0    51.8% of 2,015  H9_ring_spacing
    ====  ==========  ==========  ==========  ==========  =========  ========  ===  ==============  =====================
 
 From run G1@ on, the figures are at the 145 MHz grade's core clock of
@@ -162,6 +165,13 @@ the fast corner's in func. Its ECO rows equal run H7's. Its final row is the
 145 MHz grade's whole sign-off, SIGNOFF OPEN, with the hold column the
 worst of both modes at every corner (the fast corner, +0.0213 ns in func
 and in scan).
+
+Run H9 lays out commit 3575a47, which differs from commit 3ed0cfd only
+in the core ring's spacing (5.0 um between the VDD and VSS segments, for
+the kit's recommended rule TM2.bR), from synthesis in a clean clone with
+the command of run H8. Its rows are read as run H8's, and every figure of
+them equals run H8's; its final row is the 145 MHz grade's whole sign-off,
+SIGNOFF OPEN.
 
 S1 and P1 ran on the RTL of commit fda5dac with the engine and detection of
 the working tree at that time and ``(* keep *)`` on the scan input pads.
