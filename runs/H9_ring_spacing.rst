@@ -146,3 +146,5 @@ antenna deck (26 markers under the bar, worst cumulative ratio 213.2
 against 220). ``make signoff`` exited with status 0 at 06:13. The pad
 table of the integration notes, written again from run H9's final
 database, has the same 68 rows.
+The command of ``make image_routed`` on run H9's final database drew
+``runs/teesta_acq_H9_routed.png``.
