@@ -148,3 +148,26 @@ table of the integration notes, written again from run H9's final
 database, has the same 68 rows.
 The command of ``make image_routed`` on run H9's final database drew
 ``runs/teesta_acq_H9_routed.png``.
+
+5. Release runs
+===============
+
+``signoff run --release`` ran in the working copy, at commit 69d4e95 and
+then a4332cc and 6456b64 (whose changes after 3575a47 are the own check,
+its cases, documents and run records), with run H9's ``build/final`` and
+``build/synth`` copied in and ``runs/signoff.csv`` unchanged, one grade
+after the other with twelve threads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL teesta_acq_145 (not signed off): 28 passed; failed: mutants,
+   routing; not applicable: frozen, rebuilt, levels, faults
+
+   SIGNOFF FAIL teesta_acq (not signed off): 28 passed; failed: mutants,
+   routing; not applicable: frozen, rebuilt, levels, faults
+
+The 145 MHz grade ran from 06:14 to 06:50 (DRC 1,822 s), the 137 MHz
+grade from 06:50 to 07:16 (DRC 1,407 s). At both, ``lock`` passed 3 of 3
+items and ``record`` 21 of 21, DRC and LVS passed again, and only the two
+pending rows failed, with the same items as in the sign-off runs above.
+Release 1.2 is therefore not signed off.

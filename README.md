@@ -8,15 +8,14 @@ port, correlates them over an 8 by 256 delay-Doppler grid with a two-lane
 radix-2 transform engine, zooms in on the peak, and reports delay, Doppler
 and complex gain to the host over SPI.
 
-![Routed layout of run H8's final database, release 1.2 (make image_routed)](runs/teesta_acq_H7_routed.png)
+![Routed layout of run H9's final database, release 1.2 (make image_routed)](runs/teesta_acq_H9_routed.png)
 
 The picture above is drawn by `flow/scripts/image.py` with the command of
-`make image_routed` on run H7's final database; the same command on run
-H8's final database drew a file equal to it byte for byte. It
+`make image_routed` on run H9's final database. It
 outlines the twelve SRAM macros with their instance names, detection's
 fence, the spare-cell clusters (green) and, in red, the clock trunk from
 the `clk` pad along the north band and down the logic column; the routing
-is dimmed. `runs/teesta_acq_H6_routed.png` is the same picture of run H6's
+is dimmed. `runs/teesta_acq_H7_routed.png` is the same picture of run H7's final database, which the same command on run H8's drew byte for byte, and `runs/teesta_acq_H6_routed.png` of run H6's
 database, `runs/teesta_acq_G1_routed.png` of run G1's
 database (release 1.1), `runs/teesta_acq_routed.png` of run E4's (release
 1.0, without spares), `runs/teesta_acq_H4_routed.png` of run H4's, and
@@ -27,24 +26,27 @@ cells by unit.
 
 The current release is **release 1.2**: a 145 MHz grade (6.90 ns) and a
 137 MHz grade (7.30 ns) taken through the sign-off on one database built
-at 6.90 ns, the
-design inputs of commit 3ed0cfd as laid out by run H8
-(`runs/H8_release12.rst`) from synthesis in a clean clone. Only SIGNOFF
+at 6.90 ns, the design inputs of commit 3575a47 as laid out by run H9
+(`runs/H9_ring_spacing.rst`) from synthesis in a clean clone. Only SIGNOFF
 PASS is signed off. Release 1.2, like releases 1.0 and 1.1, ends its
 whole sign-off in SIGNOFF OPEN at both grades with only the mutant bars
 and the `tool:` row of `routing:top_layer` open under `tb/pending`, DRC
 and LVS clean; every own check passes and `make signoff` exits with
-status 0. `signoff run --release` on run H8's final database gives SIGNOFF
+status 0. `signoff run --release` on run H9's final database gives SIGNOFF
 FAIL on exactly those two rows: 28 items passed at each grade, `lock`
-and `record` (21 of 21) among them and DRC and LVS again, in 38 minutes
-at the 145 MHz grade and 35 minutes at the 137 MHz grade.
+and `record` (21 of 21) among them and DRC and LVS again, in 36 minutes
+at the 145 MHz grade and 26 minutes at the 137 MHz grade.
 
-Against release 1.1, release 1.2 adds the 145 MHz grade and holds the
-mends of two faults seen at the ports, the SPI input budgets of the new
-locked limits and the trunk's double spacing (section "Release 1.2").
-Runs H6 and H7 laid out earlier states of these inputs (section "Runs H6
-and H7"). Run H5 (commit 441b531, `runs/H5_release12.rst`) was made
-before these changes.
+Against run H8 (commit 3ed0cfd, `runs/H8_release12.rst`), run H9 changes
+only the core ring's spacing, so that the ring keeps the kit's recommended
+rule TM2.bR, which the sign-off's DRC does not report (section "Known
+issues"); every placement, routing and timing figure of the flow equals
+run H8's. Against release 1.1, release 1.2 adds the 145 MHz grade and
+holds the mends of two faults seen at the ports, the SPI input budgets of
+the new locked limits and the trunk's double spacing (section "Release
+1.2"). Runs H6 and H7 laid out earlier states of these inputs (section
+"Runs H6 and H7"). Run H5 (commit 441b531, `runs/H5_release12.rst`) was
+made before these changes.
 
 ## Release 1.2
 
@@ -78,29 +80,33 @@ its commit and the run that measured it.
 | Trunk double spacing: the finish stage widens each stub where it keeps double spacing, and `trunk_check.tcl` measures the spacing of every trunk wire and via | 883e1c9 | run H8: 12 stubs widened, nearest other net 0.440 um from the trunk (double spacing 0.42 um); the check failed on a copy with a wire 0.30 um beside the trunk |
 | ECO: the design repair may not use `sg13g2_buf_1`; a round whose start meets every slack figure at the ECO's margins and passes every slack and electrical item is skipped; from the second round a net with more than 8 loads on a setup path within 0.5 ns of failing is held out of the design repair, and from the third its driving buffer is sized to `sg13g2_buf_8`; in the last round an inverter or buffer that drives a pin still over its slew limit is sized up | d2a2681, 843e50f, 581dad6, c42be24, cd83fcc, 4a58c75 | run H8: all four rounds kept, no slew, capacitance or fanout pin left (the rounds of run H6 that led to these rules: `runs/H6_release12.rst`, section 2) |
 | ECO: the loads of a hold delay cell that lead to an SRAM input are moved back to its input (review V10) | bdb6ae6 | run H8: the first round moved the loads of 3 delay cells back; the floorplan check passes at both grades, 0 of 416 delay cells shared |
+| Core ring: the VDD and VSS segments 5.0 um apart (were 3.0 um), for the kit's recommended rule TM2.bR; `scripts/topmetal2_check.py` measures that rule on the GDS in `make signoff`, and `tests/topmetal2_cases.sh` gives it seven small layouts in `make ci` | 3575a47, 69d4e95 | run H9: 0 markers of TM2.bR; on a copy of run H9's GDS with the old 3.0 um gap the check finds the two markers of `teesta_acq_145:drc:rule/TM2.bR`, at (1377.36, 353.94) and (1377.36, 2397.90) |
 | The views, the own checks and the 145 MHz grade's checks run once its sign-off ends, beside the 137 MHz run (the 137 MHz run starts at least 40 minutes after the 145 MHz one, once 26 GB are free) | cbc70ee, 441b531 | run H8 |
 
-### Run H8
+### Run H9
 
-Run H8 (`runs/H8_release12.rst`) builds the present design from synthesis
-in a clean clone of commit 3ed0cfd, whose RTL, constraints, flow and
-sign-off configurations equal those of commit f973501, with an empty home:
+Run H9 (`runs/H9_ring_spacing.rst`) builds the present design from
+synthesis in a clean clone of commit 3575a47 with an empty home:
 `HOME=$(mktemp -d) make signoff RECORD=--record THREADS=12
-SIGNOFF_STAGGER=1800`, from 05:55 to 09:58 (exit status 0). The commits after 3ed0cfd change
-only documents, run records, `runs/signoff.csv` and the reasons in `tb/pending`.
+SIGNOFF_STAGGER=1800`, from 02:50 to 06:13 on 2026-12-29 (exit status 0).
+Commit 69d4e95 after it adds the TopMetal2 check to `make signoff` and
+its cases to `make ci`, and changes no design input; the check was run by
+hand on run H9's GDS. The later commits change only documents and run
+records.
 
 | Stage | Setup at slow, func (6.90 ns) | Hold at fast, func and scan | Other |
 |---|---|---|---|
+| Grid | - | - | TopMetal2 ring segments of VDD and VSS 5.0 um apart on the north and south edges |
 | Global route, after repair | +0.02 ns | +0.03 ns | no overflow |
 | Routed, sign-off extraction | -0.0195 ns | -0.0527 and -0.9718 ns | 0 router and antenna violations |
 | ECO round 1 | +0.0387 ns | -0.0050 and +0.0188 ns | one slew pin over; 3 delay cells no longer shared with an SRAM input |
-| ECO round 2 | +0.0387 ns | +0.0058 and +0.0203 ns | one slew pin over |
-| ECO round 3 | +0.0381 ns | +0.0191 and +0.0191 ns | one slew pin over |
 | ECO round 4 | +0.0381 ns | +0.0210 and +0.0210 ns | no slew, capacitance or fanout pin over |
 
-The judge kept all four ECO rounds. The finish stage widened 12 trunk
-stubs to 0.40 um. The GDS was written at 07:40; the 145 MHz sign-off
-started then and the 137 MHz one at 08:19, once 26 GB were free:
+Every figure up to the final database equals run H8's (commit 3ed0cfd,
+`runs/H8_release12.rst`): the ring lies outside the core. The judge kept
+all four ECO rounds; the finish stage widened 12 trunk stubs to 0.40 um.
+The GDS was written at 04:19; the 145 MHz sign-off started then and the
+137 MHz one at 04:54, once 26 GB were free:
 
 | Check | 145 MHz grade (6.90 ns) | 137 MHz grade (7.30 ns) |
 |---|---|---|
@@ -113,24 +119,22 @@ started then and the 137 MHz one at 08:19, once 26 GB were free:
 | `lvs`, `rtl`, `ir`, `equiv`, `gatesim`, `power`, `crossings`, `clocks` and 15 more | pass | pass |
 | `routing` | open on the `top_layer` tool row only (5 of 6 items), tried again with signoff 1.6d | the same |
 | `mutants` | open, 25 of 30 and 13 of 20, the same twelve survivors | the same |
-| `drc` | **passes** (3 of 3, 5,415 s) | **passes** (3 of 3, 5,681 s) |
+| `drc` | **passes** (3 of 3, 4,545 s) | **passes** (3 of 3, 4,593 s) |
+| TM2.bR (own check, `topmetal2_check.py`) | **passes**: 0 markers | the same GDS |
 | Verdict | **SIGNOFF OPEN**: 26 passed; open only mutants and routing, the two rows of release 1.1 | **SIGNOFF OPEN**: the same |
-| `runs/signoff.csv` | run H8's figures | run H8's figures |
+| `runs/signoff.csv` | run H9's figures, equal to run H8's | run H9's figures, equal to run H8's |
 
-Own checks, all run by `make signoff`. After the 145 MHz run: the views
-check (passes: 44 signals and 4 supplies agree in every view, both
-grades), scan shift (passes: 4 chains, 3,290 cycles), the four-state check
-(passes), and for that grade the clock check (passes: spread 0.513 ns and
-insertion 2.672 ns at slow, in func and scan), electromigration (passes:
-worst 62.4% of half the limit, on a Metal1 rail, at 1.25 times 181.24 mW)
-and the floorplan check (passes: 416 SRAM input hold delay cells, none
-shared), then the trunk check (passes: double width and spacing, nearest
-other net 0.440 um). The strict antenna deck beside the sign-off passes
-(26 markers under the bar, worst cumulative ratio 213.2 against 220).
-After the 137 MHz run, which ended at 09:54: that grade's clock check
-(passes, the same figures), electromigration (passes: worst 59.0% on a
-Metal1 rail at 1.25 times 171.33 mW) and floorplan check (passes). `make
-signoff` exited with status 0 at 09:58.
+Own checks, all run by `make signoff`, pass on run H9: the views check (44
+signals and 4 supplies agree in every view, both grades), scan shift (4
+chains, 3,290 cycles), the four-state check, the clock check at both
+grades (spread 0.513 ns and insertion 2.672 ns at slow, in func and scan),
+electromigration (worst 62.5% of half the limit on a VDD Metal1 rail at
+1.25 times 181.24 mW; 59.0% at the 137 MHz grade), the floorplan check at
+both grades (416 SRAM input hold delay cells, none shared), the trunk check
+(nearest other net 0.440 um) and the strict antenna deck (26 markers under
+the bar, worst cumulative ratio 213.2 against 220). The TopMetal2 check,
+which `make signoff` runs from commit 69d4e95 on, was run by hand on run
+H9's GDS and passes.
 
 ### Runs H6 and H7
 
@@ -145,10 +149,27 @@ replaced during its sign-off, which has no report. Run H5 (commit 441b531,
 `runs/H5_release12.rst`) was made before the port mends and is not a
 release run of the present design.
 
+### Known issues
+
+Findings against the kit's rules or the project's own limits that the
+sign-off command does not show are listed here by the name under which
+they were reported, with their state and figure.
+
+| Name | State | Figure |
+|---|---|---|
+| `teesta_acq_145:drc:rule/TM2.bR` (space of 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um, a recommended rule of the kit; the 137 MHz grade has the same layout) | Closed by commit 3575a47, run H9 | Run H8's layout: 2 markers, where the core ring's VDD and VSS TopMetal2 segments stood 3.0 um apart over 2,044.6 um along the south and north core edges, at (1377.36, 353.94) and (1377.36, 2397.90). Run H9: the segments stand 5.0 um apart, and `scripts/topmetal2_check.py` finds 0 markers on its GDS; on a copy of that GDS with the old 3.0 um gap it finds the two markers above |
+
+The kit's own deck holds TM2.bR among its recommended rules, but under
+KLayout 0.30.8 its two-layer separation check gives no marker for two wide
+lines facing each other: run with its recommended rules on over the
+TopMetal2 table, it reported no violation on that copy with the 3.0 um gap
+(`runs/H9_ring_spacing.rst`, section 3). The own check measures the rule
+itself. The kit's other recommended rules are not run by the project.
+
 ### Open for release 1.2
 
 - `signoff run --release` fails on exactly the two pending rows at both
-  grades (run H8), so release 1.2 is not signed off.
+  grades (run H9), so release 1.2 is not signed off.
 - The engine region (SG4, first half): its first attempt (run H1a) made
   the grid add worse than it made the engine better and is not in the
   flow.
@@ -409,13 +430,14 @@ bench at 6.90 ns), synthesis and the flow through global placement at
 6.90 ns (failing on an unconstrained endpoint or a constraint that matches
 nothing), `signoff run --early` of both grades on the placed database, the
 floorplan and scan check, the scan shift simulation, the four-state reset
-check, the SRAM enable and clock gate check, and the bench runs `leftover`
-and `start_race` at both grades (`tests/bench_runs.sh`). On a clean clone
-of commit 73add7f, `.ci/run` with an empty home passed in 24 minutes
-(1,414 s) with eight threads at the lowest CPU priority, beside short
-bench simulations (on 3ed0cfd: 1,270 s, beside run H8's first stages).
-The commits after 3ed0cfd change only documents, run records,
-`runs/signoff.csv` and the reasons in `tb/pending`.
+check, the SRAM enable and clock gate check, the bench runs `leftover`
+and `start_race` at both grades (`tests/bench_runs.sh`), and the seven
+small layouts of `tests/topmetal2_cases.sh`, on which the TopMetal2 check
+must pass or fail. On a clean clone
+of commit 69d4e95, `.ci/run` with an empty home passed in 19 minutes
+(1,124 s) with eight threads at the lowest CPU priority, beside run H9's
+placement and routing stages. The commits after 69d4e95 change only
+documents, run records and the layout picture.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
@@ -431,8 +453,10 @@ grade) and runs the own checks: scan shift through all four chains, the
 four-state reset check, that grade's `clock_check.sh` (insertion delay and
 spread at every corner and mode), `em_check.py` (electromigration at 1.25
 times the grade's peak window's power, from its sign-off's currents) and
-`check_floorplan.tcl`, and `trunk_check.tcl` (the trunk's double width and
-spacing). The 137 MHz grade's three checks follow its own run. Beside the
+`check_floorplan.tcl`, `trunk_check.tcl` (the trunk's double width and
+spacing) and `topmetal2_check.py` (the kit's recommended rule TM2.bR,
+measured on the GDS; section "Known issues"). The 137 MHz grade's three
+checks follow its own run. Beside the
 sign-off, on one thread, it
 runs `antenna_strict.sh`, the kit's antenna deck made stricter at run time
 so that a diode protects a net only at the levels where it joins it (bar
@@ -451,8 +475,11 @@ deck, which was run by hand on its GDS). Run H8 (commit 3ed0cfd, twelve
 threads) took 4 hours 3 minutes: to detailed routing 37 minutes, ECO 46,
 finish and GDS 22, the whole sign-off of both grades with the views and
 own checks 138 (the 145 MHz run 105 minutes, the 137 MHz run 95 from its
-start at 08:19). `doc/integration.rst` takes its
-figures from run H8.
+start at 08:19). Run H9 (commit 3575a47, twelve threads) took 3 hours
+23 minutes: to detailed routing 33 minutes, ECO 36, finish and GDS 20,
+the whole sign-off of both grades with the views and own checks 114 (the
+145 MHz run 76 minutes, from 04:19 to 05:35, the 137 MHz run 76 from its
+start at 04:54). `doc/integration.rst` takes its figures from run H9.
 
 `make eco_metal ECO_METAL_PATCH=eco/NAME.patch` makes a metal-only change
 on the final database: it applies the RTL patch to a copy, resynthesizes
