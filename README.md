@@ -436,8 +436,9 @@ small layouts of `tests/topmetal2_cases.sh`, on which the TopMetal2 check
 must pass or fail. On a clean clone
 of commit 69d4e95, `.ci/run` with an empty home passed in 19 minutes
 (1,124 s) with eight threads at the lowest CPU priority, beside run H9's
-placement and routing stages. The commits after 69d4e95 change only
-documents, run records and the layout picture.
+placement and routing stages, and on commit 02ea841 in 16 minutes
+(965 s) on an otherwise idle machine. The commits after 69d4e95 change
+only documents, run records and the layout picture.
 
 `make signoff` builds the chip to GDS (stages synthesis, floorplan, scan,
 grid, place with the spare cells, resize, cts, route, four ECO rounds, each
